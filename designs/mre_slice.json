@@ -1,0 +1,76 @@
+{
+  "top": "mre_slice",
+  "files": [
+    "rtl/mre_pkg.sv",
+    "rtl/mre_ecc_pkg.sv",
+    "rtl/mre_sync.sv",
+    "rtl/mre_clock_gate.sv",
+    "rtl/mre_sram_64x256.sv",
+    "rtl/mre_sram_64x28.sv",
+    "rtl/mre_sram_256x128.sv",
+    "rtl/mre_ingress.sv",
+    "rtl/mre_group_table.sv",
+    "rtl/mre_cell_store.sv",
+    "rtl/mre_hol.sv",
+    "rtl/mre_egress.sv",
+    "rtl/mre_slice.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.176,
+      "target_ns": 1.176
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "mre_tb",
+    "files": [
+      "rtl/mre_pkg.sv",
+      "rtl/mre_ecc_pkg.sv",
+      "rtl/mre_sync.sv",
+      "rtl/mre_clock_gate.sv",
+      "rtl/mre_reset.sv",
+      "rtl/mre_unicast.sv",
+      "rtl/mre_arbiter.sv",
+      "rtl/mre_crossbar.sv",
+      "rtl/mre_csr_apb.sv",
+      "rtl/mre_csr_core.sv",
+      "rtl/mre_top.sv",
+      "tb/mre_tb.sv"
+    ],
+    "instance": "dut.u_slice0",
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/mre_model.py",
+  "macros": [
+    "fakeram7_64x256",
+    "fakeram7_64x28",
+    "fakeram_256x128"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/mre_slice/config.mk",
+    "sdc": [
+      "constraints/mre_slice_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "cells",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Scheduling Multicast Traffic in Internally Buffered Crossbar Switches (Mhamdi and Hamdi), section III.C"
+    ]
+  }
+}
