@@ -320,9 +320,12 @@ not zero, and its leaving sends one ``arb_credit`` pulse.
 
 The spine's credit counter for each egress starts at ``EGRESS_DEPTH``, loses
 four at each grant and gains one for each ``arb_credit`` pulse, which it
-registers once. With the timeline above the credit loop is ten cycles: a
-copy granted at the end of cycle 1 returns its first credit to the counter
-six cycles later. The reference model shows 100% fill from 10 beats on.
+registers once. With the timeline above, a copy granted at the end of cycle
+1 returns its first credit to the counter six cycles later and its fourth
+nine cycles later, in time for the decision two slots on. The reference
+model gives 100% fill from 10 beats on and 66% at 8 and 9 beats, and one
+more register on the copy path or the credit return raises the minimum to 11.
+The next-cell register is read only while it is empty.
 
 The downstream credit counter in the slice starts at zero after reset, gains
 one for each ``egr_credit`` pulse and loses one for each beat sent.
