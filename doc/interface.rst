@@ -183,7 +183,8 @@ of a copy can be separated by idle cycles. Copies never interleave. The
 engine's credit count starts at zero after each core reset, and you must
 return one credit for each free beat of your buffer, including the initial
 ones. A credit pulse on ``egrN_credit`` counts if it falls in the first cycle
-in which ``core_rst_n`` is high, or later.
+in which ``core_rst_n`` is high, or later. The engine counts up to 255
+credits, so a downstream buffer can hold at most 255 beats.
 
 Copies of the cells of one ingress reach each egress in the order in which
 the cells entered. Copies from different ingresses have no fixed order.

@@ -231,8 +231,9 @@ which the second beat of the pair is in the station, or one cycle later when
 that cycle is the store's read cycle (cycle 0). The payload check bits are
 accumulated beat by beat, because the code is linear.
 
-A completed cell enters a two-entry commit queue with its address, its check
-bits and its group ID. At cycle 0 the oldest entry is looked up in the group
+A completed cell enters a two-entry commit queue with its check bits and its
+group ID. Cells commit in the order they were written, so the tail pointer
+gives the 64x28 address. At cycle 0 the oldest entry is looked up in the group
 table, and at cycle 2 its check bits and bitmap are written to the 64x28 and
 the queue's tail pointer advances. At most one cell completes in any four
 cycles, so two entries never overflow.
@@ -283,6 +284,13 @@ with only correctable errors, or one uncorrectable count.
 Error injection, armed over the register bus, flips bit 0 (single) or bits 0
 and 1 (double) of the payload word written to the first 64x256, or of the
 bitmap field written to the 64x28, for the next cell that reaches that write.
+That write disarms it. An arming that meets the target write in the same
+cycle applies the earlier setting to this cell and keeps the new one.
+
+Every register-bus operation starts at the slice's cycle 1. Reads, counter
+clears and arming act in cycle 2 and the table write-back in cycle 3, so the
+spine spaces operations by at least eight cycles. Only reads change
+``csr_rdata``.
 
 Arbitration
 -----------

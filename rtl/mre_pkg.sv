@@ -3,11 +3,9 @@
 package mre_pkg;
 
   // Egress copy buffer, in beats
-  localparam int EGRESS_DEPTH = 12;
+  localparam int EGRESS_DEPTH = 15;
 
-  localparam int PORTS = 8;
   localparam int BEAT_BITS = 128;
-  localparam int GID_BITS = 12;
   localparam int CELLS = 64;
 
 endpackage
