@@ -233,10 +233,11 @@ Resets
    * - ``presetn`` alone
      - Every APB access ends in its access phase with ``pslverr``. The core
        keeps switching cells
-     - The APB block leaves reset at the second ``pclk`` edge after the one
-       that first samples ``presetn`` high. An access whose access phase
-       starts after that is served, so an access whose setup phase is in the
-       first cycle after ``presetn`` rises is served
+     - The APB block leaves reset at the ``pclk`` edge after the one that
+       first samples ``presetn`` high. An access whose access phase starts
+       at that edge or later is served, so one whose setup phase starts at
+       the sampling edge is served. An access phase that starts earlier ends
+       at once with ``pslverr``
 
 The port logic on both sides must reset with ``core_rst_n``: the upstream
 drops its ingress credits and any partly sent cell, and starts the next cell
@@ -259,8 +260,10 @@ APB
 ---
 
 The APB slave follows AMBA APB with ``pready`` and ``pslverr``. Every access
-is carried out in the ``clk`` domain, so it takes wait states, normally two to
-four ``pclk`` cycles. ``prdata`` is valid in the cycle in which ``pready`` is
+is carried out in the ``clk`` domain, so it takes wait states: four ``pclk``
+cycles for a single access, and five when accesses follow back to back.
+Only ``pwdata[7:0]`` is used. An address with ``paddr[1:0]`` not zero ends
+with ``pslverr``. A write to ``ID`` has no effect. ``prdata`` is valid in the cycle in which ``pready`` is
 high, and zero otherwise. An access to an address that no register decodes
 ends with ``pslverr`` and has no effect.
 
