@@ -1,0 +1,70 @@
+# Tool commands and libraries
+
+GATESYN ?= gatesyn
+LAYPNR ?= /usr/local/bin/laypnr
+EQCHECK ?= eqcheck
+SIGNOFF ?= signoff
+PYTHON ?= python3
+THREADS ?= 6
+
+export FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
+
+# Standard cells at SS, one set for each threshold
+ss_libs = $(foreach group,AO INVBUF OA SIMPLE,$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(1)_SS_nldm_2*.lib.gz)) \
+          $(LIB_DIR)/asap7sc7p5t_SEQ_$(1)_SS_nldm_220123.lib
+SYNTH_LIBS = $(call ss_libs,RVT) $(call ss_libs,LVT) $(call ss_libs,SLVT)
+
+MACROS = fakeram7_64x256 fakeram7_64x28 fakeram_256x128
+MACRO_LIBS = $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
+MACRO_LEFS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+
+# Cells barred in synthesis: the platform's own list, SLVT, every flop but
+# DFFHQNx1 in RVT, scan flops and latches
+SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_SL \
+                 DFFHQNx1_ASAP7_75t_L DFFHQNx2* DFFHQNx3* DFFHQx4* DFFL* DFFASRHQN* \
+                 SDF* DHL* DLL* ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8* ICGx1_ASAP7_75t_L
+
+# gatesyn, from the Tcl script
+define gatesyn_run
+	@DESIGN=$(1) SYNTH_DIR=$(2) THREADS=$(THREADS) SYNTH_FILES="$(3)" SYNTH_SDC=$(4) \
+	SYNTH_LIBS="$(SYNTH_LIBS)" MACRO_LIBS="$(MACRO_LIBS)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
+	$(GATESYN) tools/synth.tcl > $(2)/synth.log 2>&1 || (tail -30 $(2)/synth.log; exit 1)
+endef
+
+# OpenROAD-flow-scripts on laypnr, one stage at a time
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+       OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS)
+
+# laypnr reports and checks on a saved database
+TIMING_LIBS = $(foreach vt,RVT LVT SLVT,$(call ss_libs,$(vt))) $(MACRO_LIBS)
+define laypnr_report
+	@TIMING_LIBS="$(TIMING_LIBS)" LAYOUT=$(1) TIMING_SDC=$(or $(3),constraints/mre_slice_func.sdc) REPORT=$(2) \
+	PLATFORM_DIR=$(PLATFORM_DIR) $(LAYPNR) -threads $(THREADS) -exit flow/common/timing_report.tcl > $(2).log 2>&1 \
+	  || (tail -20 $(2).log; exit 1)
+	@grep '^timing_report:' $(2).log
+endef
+# Layout checks as one shell command; an STA warning means that the
+# constraints name something that does not exist
+laypnr_check = TIMING_LIBS="$(TIMING_LIBS)" LAYOUT=$(1) TIMING_SDC=$(or $(4),constraints/mre_slice_func.sdc) \
+	CHECK_DIR=$(2) STAGE=$(3) DESIGN=$(or $(5),mre_slice) \
+	$(LAYPNR) -threads $(THREADS) -exit flow/common/check_layout.tcl > $(2)/check.log 2>&1; status=$$?; \
+	grep '^check_layout:' $(2)/check.log; \
+	if grep -E 'STA-[0-9]+' $(2)/check.log; then echo "check_layout: FAIL the constraints name what does not exist"; status=1; fi; \
+	test $$status -eq 0
+
+# eqcheck of a synthesized netlist against its RTL. eqcheck refuses paths
+# through the build link and inputs in its own folder, so it runs in the
+# real folder with the inputs one level below.
+define eqcheck_run
+	@rm -rf $(2) && mkdir -p $(2)/in
+	@cp $(3) $(2)/in/net.v && cp -r $(4) $(2)/in/stages
+	@$(GATESYN) ref --top $(1) $(foreach lib,$(SYNTH_LIBS) $(MACRO_LIBS),--lib $(lib)) --ignore-assertions \
+	  -o $(2)/in/ref.v --findings $(2)/findings.txt $(5) > $(2)/ref.log 2>&1 || (tail -20 $(2)/ref.log; exit 1)
+	@sed -e 's|@TOP@|$(1)|' -e 's|@THREADS@|$(THREADS)|' \
+	  -e "s|@LIBS@|$(subst $(eval) ,$(comma) ,$(foreach lib,$(SYNTH_LIBS) $(MACRO_LIBS),'$(lib)'))|" tools/eqcheck/synth.yaml > $(2)/job.yaml
+	@cd $$(realpath $(2)) && $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; tail -5 run.log; \
+	  echo "eqcheck: $(1) exit $$status"; exit $$status
+endef
+comma := ,
