@@ -3,6 +3,7 @@
 module mre_csr_apb (
   input  logic        pclk,
   input  logic        apb_reset,
+  input  logic        apb_resetting,
   input  logic [15:0] paddr,
   input  logic        psel,
   input  logic        penable,
@@ -119,8 +120,8 @@ module mre_csr_apb (
   end
 
   // End every access at once while this block is in reset
-  assign pready  = pready_q | apb_reset;
-  assign pslverr = pslverr_q | apb_reset;
+  assign pready  = pready_q | apb_resetting;
+  assign pslverr = pslverr_q | apb_resetting;
   assign prdata  = prdata_q;
 
   assign request       = request_q;

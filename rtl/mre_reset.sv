@@ -10,7 +10,8 @@ module mre_reset (
   output logic spine_reset,
   output logic core_rst_n,
   output logic core_running,
-  output logic apb_reset
+  output logic apb_reset,
+  output logic apb_resetting
 );
 
   logic core_synced;
@@ -61,5 +62,9 @@ module mre_reset (
 
   assign apb_level = test_mode ? presetn : apb_synced;
   assign apb_reset = ~apb_level;
+
+  // Tell the APB outputs about the reset from the synchronizer alone, so
+  // that the test-mode bypass leaves no path from presetn to a port
+  assign apb_resetting = ~apb_synced;
 
 endmodule

@@ -84,6 +84,7 @@ module mre_top (
   logic              spine_reset;
   logic              core_running;
   logic              apb_reset;
+  logic              apb_resetting;
 
   logic [1:0]        phase_q;
   logic [7:0]        slot_start_q;
@@ -123,7 +124,8 @@ module mre_top (
     .spine_reset  (spine_reset),
     .core_rst_n   (core_rst_n),
     .core_running (core_running),
-    .apb_reset    (apb_reset)
+    .apb_reset    (apb_reset),
+    .apb_resetting (apb_resetting)
   );
 
   // Count the slot, cycle 0 first out of reset
@@ -188,6 +190,7 @@ module mre_top (
   mre_csr_apb u_csr_apb (
     .pclk          (pclk),
     .apb_reset     (apb_reset),
+    .apb_resetting (apb_resetting),
     .paddr         (paddr),
     .psel          (psel),
     .penable       (penable),
