@@ -1,0 +1,95 @@
+# mre_top, scan shift
+
+# Clocks, both at the shift rate
+create_clock -name clk -period 10000 [get_ports clk]
+create_clock -name pclk -period 10000 [get_ports pclk]
+set_clock_uncertainty -setup 35 [all_clocks]
+set_clock_uncertainty -hold 10 [all_clocks]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Derate the SRAMs by 10% more, because they have a typical view alone.
+# They are seen only where the slices are read flat, not through their views.
+set rams [get_lib_cells -quiet */fakeram*]
+if {[llength $rams]} {
+  set_timing_derate -early 0.90 -cell_delay $rams
+  set_timing_derate -late 1.10 -cell_delay $rams
+}
+
+# Hold test mode, which takes both resets straight from their ports. scan_en
+# stays free, because a clock gate whose test enable is held high passes no
+# edge in the timer and its registers would go untimed.
+set_case_analysis 1 [get_ports test_mode]
+
+# Drivers and loads outside
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# Every port has half the shift period outside, from the mean clock arrival
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set apb [at_mean_arrival pclk]
+
+# Core ports, the core reset and the slice and spine chains (0 to 17)
+set chains_in {}
+set chains_out {}
+for {set chain 0} {$chain < 18} {incr chain} {
+  lappend chains_in "scan_in\[$chain\]"
+  lappend chains_out "scan_out\[$chain\]"
+}
+set core_in [get_ports [concat {ing*_beat[*] ing*_gid[*] ing*_valid egr*_credit uc_hold[*] rst_n scan_en test_mode} $chains_in]]
+set_input_delay {*}$core -max 5000 $core_in
+set_input_delay {*}$core -min 0 $core_in
+set core_out [get_ports [concat {ing*_credit egr*_beat[*] egr*_valid uc_sof core_rst_n} $chains_out]]
+set_output_delay {*}$core -max 5000 $core_out
+set_output_delay {*}$core -min 0 $core_out
+
+# APB ports, the APB reset and the APB block's chain (18)
+set apb_in [get_ports {paddr[*] psel penable pwrite pwdata[*] presetn scan_in[18]}]
+set_input_delay {*}$apb -max 5000 $apb_in
+set_input_delay {*}$apb -min 0 $apb_in
+set_input_delay {*}$apb -max 5000 -add_delay [get_ports {scan_en test_mode}]
+set_input_delay {*}$apb -min 0 -add_delay [get_ports {scan_en test_mode}]
+set apb_out [get_ports {prdata[*] pready pslverr scan_out[18]}]
+set_output_delay {*}$apb -max 5000 $apb_out
+set_output_delay {*}$apb -min 0 $apb_out
+
+# rst_n is asynchronous here too, and test mode takes it straight to the
+# registers' reset logic. Bound it to one shift period and leave hold out,
+# since its timing against clk is free.
+set_max_delay -ignore_clock_latency 10000 -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
+
+# presetn likewise, against pclk
+set_max_delay -ignore_clock_latency 10000 -from [get_ports presetn]
+set_false_path -hold -from [get_ports presetn]
+
+# Crossing endpoints between clk and pclk
+set core_levels [get_pins {u_csr_apb.u_*_sync.stage1_q*/D}]
+set apb_request [get_pins {u_csr_core.u_request_sync.stage1_q*/D}]
+set command [get_pins {u_csr_core.addr_q*/D u_csr_core.write_q*/D u_csr_core.wdata_q*/D}]
+set result [get_pins {u_csr_apb.prdata_q*/D u_csr_apb.pslverr_q*/D}]
+
+# The core's levels (running, acknowledge, busy) still enter two-stage
+# synchronizers on pclk, and the clocks stay asynchronous. Bound each first
+# stage to one shift period and leave hold out.
+set_max_delay -ignore_clock_latency 10000 -from [get_clocks clk] -to $core_levels
+set_false_path -hold -from [get_clocks clk] -to $core_levels
+
+# The APB request enters a two-stage synchronizer on clk, bounded likewise
+set_max_delay -ignore_clock_latency 10000 -from [get_clocks pclk] -to $apb_request
+set_false_path -hold -from [get_clocks pclk] -to $apb_request
+
+# The command is held while the request is raised and is taken after the
+# synchronized request. Bound it to one shift period.
+set_max_delay -ignore_clock_latency 10000 -from [get_clocks pclk] -to $command
+set_false_path -hold -from [get_clocks pclk] -to $command
+
+# The result is held while the acknowledge is raised and is taken after the
+# synchronized acknowledge. Bound it to one shift period.
+set_max_delay -ignore_clock_latency 10000 -from [get_clocks clk] -to $result
+set_false_path -hold -from [get_clocks clk] -to $result

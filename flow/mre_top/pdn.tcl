@@ -1,0 +1,28 @@
+# Top power grid
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Rails and M5 straps where the top has rows: spine, strips and channels.
+# The slices and the keep-out block M5, so the straps stop at their edges.
+define_pdn_grid -name top -voltage_domains CORE -pins M9
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+
+# M8 and M9 over the whole die. Each rail's M9 straps lie 50 um apart, under
+# the bumps, and VSS runs on the spine's axis.
+add_pdn_stripe -grid top -layer M8 -width 1.6 -pitch 21.6 -offset 5.0 -starts_with POWER
+add_pdn_stripe -grid top -layer M9 -width 1.6 -pitch 50.0 -offset 27.0 -starts_with POWER
+
+# Vias: rails to M5, and stacks from M5 to M8 with nothing on M6 and M7
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M8} -cut_pitch {0.08 0.08}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+# Slices: their M5 straps meet the top's M8 by the same stacks
+define_pdn_grid -name slices -voltage_domains CORE -macro -cells mre_slice -halo 0
+add_pdn_connect -grid slices -layers {M5 M8} -cut_pitch {0.08 0.08}
