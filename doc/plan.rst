@@ -94,9 +94,15 @@ Main sizes
      - 4,096 groups, 8 bits each
      - one 256x128, 16 bitmaps a word
    * - ``EGRESS_DEPTH``
-     - 12 to 15 beats
+     - 15 beats
      - at least the model's minimum for 95% fill (10 beats with this
-       pipeline), then nearest 24,000 cells per slice
+       pipeline), then within 12 to 15 nearest 24,000 cells per slice
+   * - Slice size
+     - 11,112 cells
+     - first synthesis at depth 15, 4,662 of them flip-flops; see below
+   * - Top size
+     - 16,162 cells
+     - placed, with scan, port buffers and repeaters
    * - Ingress credits
      - 64 cells per port
      - one per cell-store entry
@@ -371,6 +377,78 @@ spine's ``clk`` domain has two, and the ``pclk`` domain one. Clock gates are
 ICG cells whose test enable is ``scan_en``. ``scan_en`` is never held at 1 by
 case analysis, because the timer passes no clock edge through an ICG whose
 test enable is held high.
+
+Floorplan
+---------
+
+The die is 304 x 562 um. The spine is 60 um wide on the north-south axis,
+the slices stand in two columns of four with 4 um channels, and strips of
+6 um (west and east), 8 um (north) and 14 um (south) hold the top's port
+buffers and port logic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slice
+     - Origin (um)
+     - Orientation
+   * - ``u_slice0``, ``u_slice1``
+     - (6, 422.016), (6, 286.032)
+     - R0
+   * - ``u_slice2``, ``u_slice3``
+     - (6, 150.024), (6, 14.040)
+     - MX
+   * - ``u_slice4``, ``u_slice5``
+     - (182, 422.016), (182, 286.032)
+     - MY
+   * - ``u_slice6``, ``u_slice7``
+     - (182, 150.024), (182, 14.040)
+     - R180
+
+The master is drawn with its outer edge west and its bus pins at the
+south-east corner, so every slice's bus pins face the spine's centre between
+rows 1 and 2. The crossbar stands there, bit-sliced across the spine's width
+in 32 columns of four bits, each column holding the input and output
+stations and the select logic of its bits for all eight buses. The arbiter
+sits directly south of it, and the ``uc_`` stations at the north end of the
+spine under their pins. The process-monitor keep-out is the box (142, 365)
+to (162, 385), centred on the axis 187 um below the north edge, and blocks
+placement and M1 to M6.
+
+Cell count
+~~~~~~~~~~
+
+The first synthesis at ``EGRESS_DEPTH`` = 12 gave 10,983 cells per slice,
+and 11,112 at 15, the depth nearest the estimate of 24,000. The count stays
+under half of the estimate because the slice is mostly wide registers that
+load from one or two sources: its 4,662 flip-flops need only 6,450 other
+cells, most of them one AND-OR cell per bit, and the SEC-DED trees are its
+only deep logic. Nothing was added or removed to move the count. The top
+has 9,021 cells after synthesis and 16,162 placed, with scan, port buffers
+and repeaters, near its estimate of 16,000.
+
+Slice outline
+~~~~~~~~~~~~~
+
+The slice is 116 x 132 um. Its height is set by the column of two 64x256
+(93.6 um) plus the 64x28 at its foot and the outer-edge port pins below it
+(272 pins on M4 at two tracks, 28.3 um). Its width must hold the 64x256
+column (33.25 um), the 256x128 (16.72 um), the pin-escape keep-outs beside
+both, and the logic channel between them.
+
+A 64x256 has 521 signal pins on one edge, of which ``rd_out`` and
+``wd_in`` each fill 256 adjacent M4 tracks in a 12.3 um band, so every one
+of them turns onto M3 or M5 beside the macro. M3 and M5 give 48.6 vertical
+tracks per um, less about 8 M5 tracks for each strap pair, so a 5.5 um
+keep-out holds the 256 turns. The same keep-out is left on the 256x128's
+pin edge, whose 267 pins use 15% of its edge tracks.
+
+At the first synthesis the slice has 11,112 cells (4,662 flip-flops) and
+2,601 um2 of cells after scan, and the four macros take 4,604 um2. Cells
+and macros fill 48.7% of the core. At 53% the core could shrink to about
+13,600 um2, a width of about 107 um, but the clock tree, hold buffers and
+timing repair are still to come, so the outline is kept until the RTL is
+frozen.
 
 Constraints
 -----------
