@@ -1,0 +1,52 @@
+Runs
+====
+
+Each row is one run that decided something. Slack is setup at SS with 5%
+derates and 35 ps of uncertainty, and hold is at SS with ideal clocks until
+the clock tree is built. "Cells" counts standard cells without taps, fill and
+macros. A record of each run, with its reports and picture, is beside this
+file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cells, utilization
+   * - r01
+     - ``db4dbb2``
+     - ``mre_slice``
+     - placement
+     - 0 (worst +98.4)
+     - 0
+     - +14.0
+     - not routed
+     - not routed
+     - 12,582, 48.7%
+   * - r02
+     - ``7c78f46``, flow of ``d9fbf4f``
+     - ``mre_top``
+     - placement
+     - -10.6 (func), -436.4 (shift)
+     - -12.8, -872.7
+     - +52.7, +26.1
+     - not routed
+     - not routed
+     - 16,162
+   * - r03
+     - ``4b131ed``
+     - ``mre_top``
+     - placement
+     - +3.1 (func), +3807 (shift)
+     - 0, 0
+     - +53.4, +6.7
+     - not routed
+     - not routed
+     - 16,147
