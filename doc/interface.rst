@@ -225,14 +225,17 @@ Resets
        returns no credit, takes no ingress beat, sends no egress beat, and
        counts no egress credit. ``core_rst_n`` is low. An APB access ends with
        ``pslverr``. The APB block keeps its state. Group tables and cell
-       store contents survive
+       store contents survive. The ports stop one cycle after
+       ``core_rst_n`` falls, so a last egress beat or ingress credit can
+       still appear in the first cycle in which it is low; the port logic,
+       which resets with ``core_rst_n``, drops it
      - ``core_rst_n`` rises at the third ``clk`` edge after the one that
        first samples ``rst_n`` high (a two-stage synchronizer, the
        distribution register and the output register), and the ingress
        credits follow as above. Entering reset takes as long
    * - ``presetn`` alone
-     - Every APB access ends in its access phase with ``pslverr``. The core
-       keeps switching cells
+     - Every APB access ends in its access phase with ``pslverr`` and has no
+       effect. The core keeps switching cells
      - The APB block leaves reset at the ``pclk`` edge after the one that
        first samples ``presetn`` high. An access whose access phase starts
        at that edge or later is served, so one whose setup phase starts at
@@ -245,8 +248,11 @@ at beat 0; the downstream drops any partly received copy, clears its count of
 credits given, and returns its buffer's credits from the first cycle in which
 ``core_rst_n`` is high.
 
-An APB access cut by ``rst_n`` ends with ``pslverr``, and a table write that
-it carried is in all eight tables or in none. The APB block sees the core's
+An APB access is cut by ``rst_n`` when the core is in reset at any time
+between its request reaching the core and the core's acknowledge. A cut
+access ends with ``pslverr``, and a table write that it carried is in all
+eight tables or in none. An access whose request reaches the core after a
+short reset has ended is served normally. The APB block sees the core's
 reset through a two-stage synchronizer, so an access whose access phase
 starts up to four ``pclk`` cycles after ``rst_n`` is sampled high can still
 end with ``pslverr``; such an access has no effect. A request that the core

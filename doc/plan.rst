@@ -312,8 +312,8 @@ The shared order ranks the ingresses by how long their head has waited. At
 the end of cycle 2 of each slot, every ingress whose head left in the slot
 (its residue cleared, or it had no request) moves to the end of the order.
 Ingresses that move in the same slot are ordered among themselves by a
-pointer that advances by one every slot whatever the grants, starting at the
-pointer's ingress. The order is kept as a 28-bit precedence matrix, and an
+pointer that advances by one every slot whatever the grants: the ingress at
+the pointer first, then in ascending order, wrapping from 7 to 0. The order is kept as a 28-bit precedence matrix, and an
 arbiter grants ingress i when i requests and every other requester ranks
 below it.
 

@@ -1,0 +1,2546 @@
+// Ashford-MRE top-level testbench
+
+`timescale 1ns/1ps
+
+module mre_tb;
+
+  localparam int PORTS = 8;
+  localparam int STORE_CELLS = 64;
+  localparam int GROUPS = 4096;
+  localparam int MAX_CELLS = 65536;
+  localparam int MAX_SLOTS = 65536;
+  localparam int MAX_COPIES = 65536;
+  localparam int ERROR_LIMIT = 10;
+  localparam int APB_WAIT_LIMIT = 200;
+  localparam int WATCHDOG_CYCLES = 150000;
+  localparam logic [31:0] ID_VALUE = 32'h4D52_4501;
+
+  localparam int CELL_QUEUED = 0;
+  localparam int CELL_SENDING = 1;
+  localparam int CELL_STORED = 2;
+  localparam int CELL_DONE = 3;
+  localparam int CELL_LOST = 4;
+
+  // Head wait bounds, in clk cycles
+  localparam int SPREAD_LIMIT = 32;
+  localparam int HEAD_AFTER_PREVIOUS = 36;
+  localparam int HEAD_AFTER_ARRIVAL = 64;
+
+  // Clocks
+  real  period_ns = 1.176;
+  real  quarter_ns = 0.294;
+  logic clk = 1'b0;
+  logic pclk = 1'b0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    quarter_ns = period_ns / 4.0;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // The APB clock starts at an odd offset, so its phase drifts against clk
+  initial begin
+    #3.337;
+    forever #5.0 pclk = ~pclk;
+  end
+
+  int cycle = 0;
+  always @(posedge clk) cycle <= cycle + 1;
+
+  // Ports
+  logic                     rst_n = 1'b0;
+  logic                     presetn = 1'b0;
+  wire                      core_rst_n;
+  logic [PORTS-1:0][127:0]  ing_beat;
+  logic [PORTS-1:0][11:0]   ing_gid;
+  logic [PORTS-1:0]         ing_valid;
+  wire  [PORTS-1:0]         ing_credit;
+  wire  [PORTS-1:0][127:0]  egr_beat;
+  wire  [PORTS-1:0]         egr_valid;
+  logic [PORTS-1:0]         egr_credit;
+  logic [7:0]               uc_hold;
+  wire                      uc_sof;
+  logic [15:0]              paddr;
+  logic                     psel;
+  logic                     penable;
+  logic                     pwrite;
+  logic [31:0]              pwdata;
+  wire  [31:0]              prdata;
+  wire                      pready;
+  wire                      pslverr;
+  logic                     scan_en = 1'b0;
+  logic                     test_mode = 1'b0;
+  logic [18:0]              scan_in = '0;
+  wire  [18:0]              scan_out;
+
+  mre_top dut (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .pclk        (pclk),
+    .presetn     (presetn),
+    .core_rst_n  (core_rst_n),
+    .ing0_beat   (ing_beat[0]),
+    .ing0_gid    (ing_gid[0]),
+    .ing0_valid  (ing_valid[0]),
+    .ing0_credit (ing_credit[0]),
+    .egr0_beat   (egr_beat[0]),
+    .egr0_valid  (egr_valid[0]),
+    .egr0_credit (egr_credit[0]),
+    .ing1_beat   (ing_beat[1]),
+    .ing1_gid    (ing_gid[1]),
+    .ing1_valid  (ing_valid[1]),
+    .ing1_credit (ing_credit[1]),
+    .egr1_beat   (egr_beat[1]),
+    .egr1_valid  (egr_valid[1]),
+    .egr1_credit (egr_credit[1]),
+    .ing2_beat   (ing_beat[2]),
+    .ing2_gid    (ing_gid[2]),
+    .ing2_valid  (ing_valid[2]),
+    .ing2_credit (ing_credit[2]),
+    .egr2_beat   (egr_beat[2]),
+    .egr2_valid  (egr_valid[2]),
+    .egr2_credit (egr_credit[2]),
+    .ing3_beat   (ing_beat[3]),
+    .ing3_gid    (ing_gid[3]),
+    .ing3_valid  (ing_valid[3]),
+    .ing3_credit (ing_credit[3]),
+    .egr3_beat   (egr_beat[3]),
+    .egr3_valid  (egr_valid[3]),
+    .egr3_credit (egr_credit[3]),
+    .ing4_beat   (ing_beat[4]),
+    .ing4_gid    (ing_gid[4]),
+    .ing4_valid  (ing_valid[4]),
+    .ing4_credit (ing_credit[4]),
+    .egr4_beat   (egr_beat[4]),
+    .egr4_valid  (egr_valid[4]),
+    .egr4_credit (egr_credit[4]),
+    .ing5_beat   (ing_beat[5]),
+    .ing5_gid    (ing_gid[5]),
+    .ing5_valid  (ing_valid[5]),
+    .ing5_credit (ing_credit[5]),
+    .egr5_beat   (egr_beat[5]),
+    .egr5_valid  (egr_valid[5]),
+    .egr5_credit (egr_credit[5]),
+    .ing6_beat   (ing_beat[6]),
+    .ing6_gid    (ing_gid[6]),
+    .ing6_valid  (ing_valid[6]),
+    .ing6_credit (ing_credit[6]),
+    .egr6_beat   (egr_beat[6]),
+    .egr6_valid  (egr_valid[6]),
+    .egr6_credit (egr_credit[6]),
+    .ing7_beat   (ing_beat[7]),
+    .ing7_gid    (ing_gid[7]),
+    .ing7_valid  (ing_valid[7]),
+    .ing7_credit (ing_credit[7]),
+    .egr7_beat   (egr_beat[7]),
+    .egr7_valid  (egr_valid[7]),
+    .egr7_credit (egr_credit[7]),
+    .uc_hold     (uc_hold),
+    .uc_sof      (uc_sof),
+    .paddr       (paddr),
+    .psel        (psel),
+    .penable     (penable),
+    .pwrite      (pwrite),
+    .pwdata      (pwdata),
+    .prdata      (prdata),
+    .pready      (pready),
+    .pslverr     (pslverr),
+    .scan_en     (scan_en),
+    .test_mode   (test_mode),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out)
+  );
+
+  // Random numbers (xorshift, so that every simulator draws the same stream)
+  logic [63:0] random_state = 64'h2545_F491_4F6C_DD1D;
+
+  function automatic logic [31:0] random32();
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 7);
+    random_state = random_state ^ (random_state << 17);
+    return random_state[63:32];
+  endfunction
+
+  function automatic int random_range(int low, int high);
+    logic [31:0] span;
+    span = 32'(high - low + 1);
+    return low + int'(random32() % span);
+  endfunction
+
+  function automatic bit chance(int percent);
+    return int'(random32() % 32'd100) < percent;
+  endfunction
+
+  function automatic logic [127:0] random128();
+    return {random32(), random32(), random32(), random32()};
+  endfunction
+
+  // Results
+  string test_name = "workload";
+  int    errors = 0;
+  bit    finishing = 1'b0;
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= ERROR_LIMIT)
+      $display("ERROR at %0.3f ns (cycle %0d): %s", $realtime, cycle, message);
+  endfunction
+
+  function automatic void progress(string message);
+    $display("[cycle %0d] %s: %s", cycle, test_name, message);
+  endfunction
+
+  // Cell table
+  int           cell_count = 0;
+  logic [127:0] cell_beat [MAX_CELLS][4];
+  int           cell_pattern [MAX_CELLS];
+  int           cell_port [MAX_CELLS];
+  int           cell_group [MAX_CELLS];
+  logic [7:0]   cell_map [MAX_CELLS];
+  logic [7:0]   cell_other_map [MAX_CELLS];
+  bit           cell_either [MAX_CELLS];
+  bit           cell_drop [MAX_CELLS];
+  logic [7:0]   cell_got [MAX_CELLS];
+  int           cell_state [MAX_CELLS];
+  int           cell_sent [MAX_CELLS];
+  int           cell_first [MAX_CELLS];
+  int           cell_last [MAX_CELLS];
+
+  // Expected copies of each ingress-egress pair, oldest first
+  int pair_q [PORTS][PORTS][$];
+  int copies_missing = 0;
+  int cells_unsent = 0;
+  int copies_partial = 0;
+
+  // Upstream port models
+  int send_q [PORTS][$];
+  int sent_cells [PORTS][$];
+  int up_held [PORTS];
+  int up_cell [PORTS];
+  int up_beat [PORTS];
+  int up_pulses [PORTS];
+  int up_entered [PORTS];
+  int up_gap_pct [PORTS];
+  int up_pause_pct [PORTS];
+  bit up_enable [PORTS];
+  bit up_wait_burst = 1'b0;
+  bit credit_now [PORTS];
+  bit burst_gap_reported [PORTS];
+
+  // Downstream port models
+  int ds_capacity [PORTS];
+  int ds_owed [PORTS];
+  int ds_fill [PORTS];
+  int ds_given [PORTS];
+  int ds_received [PORTS];
+  int ds_drain_pct [PORTS];
+  bit reset_noise = 1'b1;
+
+  logic [127:0] copy_beat [PORTS][4];
+  int           copy_beats [PORTS];
+  int           copy_start [PORTS];
+
+  // Copy records
+  int copy_count = 0;
+  int copy_egress_rec [MAX_COPIES];
+  int copy_cell_rec [MAX_COPIES];
+  int copy_start_rec [MAX_COPIES];
+
+  // Core reset tracking
+  bit reset_applied = 1'b0;
+  int core_state = 0;
+  int core_rise_cycle = -1000;
+  int core_fall_cycle = -1;
+  int expect_core_fall = -1;
+  int expect_core_rise = -1;
+  int resets_seen = 0;
+
+  // Slots and unicast hold
+  int         sof_first = -1;
+  int         sof_last = -1;
+  int         slot_count = 0;
+  logic [7:0] slot_hold [MAX_SLOTS];
+  logic [7:0] hold_fixed = 8'h00;
+  logic [7:0] hold_alternate = 8'h00;
+  logic [7:0] hold_random_mask = 8'h00;
+  int         hold_random_pct = 0;
+
+  // Timing checks
+  bit check_phase = 1'b0;
+  int copy_phase = -1;
+  bit check_hold = 1'b0;
+  int hold_latency = -1;
+  int first_beat_cycle = -1;
+  int window_start = -1;
+  int window_end = -1;
+  int window_beats = 0;
+
+  // Group table model
+  logic [7:0] table_value [GROUPS];
+  logic [7:0] table_before [GROUPS];
+  bit         table_known [GROUPS];
+  bit         table_busy [GROUPS];
+  real        table_done [GROUPS];
+
+  bit group_used [GROUPS];
+
+  // Error counter model
+  int exp_corr [PORTS];
+  int exp_uncorr [PORTS];
+
+  // Traffic generator
+  bit         traffic_on = 1'b0;
+  logic [7:0] traffic_mask = 8'hFF;
+  int         traffic_groups [$];
+  int         traffic_pattern_pct = 10;
+
+  // APB master state
+  int  apb_phase = 0;
+  bit  apb_abort = 1'b0;
+  bit  apb_checks = 1'b0;
+  real apb_done_time = 0.0;
+
+  // ------------------------------------------------------------------
+  // Cells
+
+  function automatic int new_cell(int port, int group, int pattern);
+    int index;
+    if (cell_count >= MAX_CELLS) begin
+      fail("the bench's cell table is full");
+      finish_run();
+      return 0;
+    end
+    index = cell_count;
+    cell_count++;
+    cell_pattern[index] = pattern;
+    cell_port[index] = port;
+    cell_group[index] = group;
+    cell_map[index] = 8'h00;
+    cell_other_map[index] = 8'h00;
+    cell_either[index] = 1'b0;
+    cell_drop[index] = 1'b0;
+    cell_got[index] = 8'h00;
+    cell_state[index] = CELL_QUEUED;
+    cell_sent[index] = -1;
+    cell_first[index] = -1;
+    cell_last[index] = -1;
+    return index;
+  endfunction
+
+  // Fill the payload when the upstream starts the cell
+  function automatic void make_beats(int index);
+    for (int b = 0; b < 4; b++) begin
+      case (cell_pattern[index])
+        1: cell_beat[index][b] = '1;
+        2: cell_beat[index][b] = '0;
+        3: cell_beat[index][b] = {16{8'hA5}} ^ {128{b[0]}};
+        default: cell_beat[index][b] = random128();
+      endcase
+    end
+    // Tag beat 0 with the ingress and the cell number, clear of the bits that error injection flips
+    cell_beat[index][0][127:100] = {4'hA, 4'(cell_port[index]), 20'(index)};
+  endfunction
+
+  function automatic int send_cell(int port, int group, int pattern = 0, bit drop = 1'b0);
+    int index;
+    index = new_cell(port, group, pattern);
+    cell_drop[index] = drop;
+    send_q[port].push_back(index);
+    return index;
+  endfunction
+
+  function automatic bit optional_at(int index, int egress);
+    logic [7:0] differ;
+    differ = cell_map[index] ^ cell_other_map[index];
+    return cell_either[index] && differ[egress];
+  endfunction
+
+  // Look the group up as the engine must have done for a cell whose fourth
+  // beat arrives now. A write in flight, or one that ended within three
+  // cycles, leaves either bitmap allowed.
+  function automatic void cell_entered(int index);
+    int port;
+    int group;
+    logic [7:0] expected;
+    port = cell_port[index];
+    group = cell_group[index];
+    cell_state[index] = CELL_STORED;
+    cell_sent[index] = cycle;
+    up_entered[port]++;
+    sent_cells[port].push_back(index);
+    if (!table_known[group])
+      fail($sformatf("bench error: cell %0d uses group %0d before the group was written", index, group));
+    if (table_busy[group] || $realtime < table_done[group] + 3.0 * period_ns) begin
+      cell_map[index] = table_before[group];
+      cell_other_map[index] = table_value[group];
+      cell_either[index] = table_before[group] != table_value[group];
+    end else begin
+      cell_map[index] = table_value[group];
+    end
+    if (cell_drop[index])
+      return;
+    expected = cell_map[index] | (cell_either[index] ? cell_other_map[index] : 8'h00);
+    for (int e = 0; e < PORTS; e++)
+      if (expected[e]) begin
+        pair_q[port][e].push_back(index);
+        if (!optional_at(index, e))
+          copies_missing++;
+      end
+    if (!cell_either[index] && cell_map[index] == 8'h00)
+      cell_state[index] = CELL_DONE;
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Copy checks
+
+  function automatic void copy_arrived(int egress);
+    logic [127:0] first;
+    int port;
+    int index;
+    int position;
+    int start;
+    int sample;
+    int offset;
+    int phase;
+    first = copy_beat[egress][0];
+    start = copy_start[egress];
+    port = int'(first[123:120]);
+    index = int'(first[119:100]);
+    if (first[127:124] != 4'hA || port >= PORTS || index >= cell_count || cell_port[index] != port) begin
+      fail($sformatf("egress %0d: the copy starting in cycle %0d matches no cell sent (beat 0 %h)",
+                     egress, start, first));
+      return;
+    end
+
+    position = -1;
+    for (int k = 0; k < pair_q[port][egress].size(); k++)
+      if (pair_q[port][egress][k] == index) begin
+        position = k;
+        break;
+      end
+    if (position < 0) begin
+      fail($sformatf("egress %0d: unexpected copy of cell %0d from ingress %0d (bitmap %02h, copies so far %02h)",
+                     egress, index, port, cell_map[index], cell_got[index]));
+      return;
+    end
+    for (int k = 0; k < position; k++)
+      if (!optional_at(pair_q[port][egress][k], egress))
+        fail($sformatf("egress %0d: cell %0d from ingress %0d arrived before cell %0d of the same ingress",
+                       egress, index, port, pair_q[port][egress][k]));
+    for (int k = 0; k <= position; k++)
+      if (!optional_at(pair_q[port][egress].pop_front(), egress))
+        copies_missing--;
+
+    for (int b = 0; b < 4; b++)
+      if (copy_beat[egress][b] !== cell_beat[index][b]) begin
+        fail($sformatf("egress %0d: beat %0d of cell %0d from ingress %0d is %h, expected %h",
+                       egress, b, index, port, copy_beat[egress][b], cell_beat[index][b]));
+        break;
+      end
+
+    cell_got[index][egress] = 1'b1;
+    if (cell_first[index] < 0 || start < cell_first[index])
+      cell_first[index] = start;
+    if (start > cell_last[index])
+      cell_last[index] = start;
+    if (!cell_either[index] && cell_got[index] == cell_map[index])
+      cell_state[index] = CELL_DONE;
+    if (copy_count < MAX_COPIES) begin
+      copy_egress_rec[copy_count] = egress;
+      copy_cell_rec[copy_count] = index;
+      copy_start_rec[copy_count] = start;
+    end
+    copy_count++;
+
+    // With credits always returned no copy waits in an egress buffer, so
+    // every copy starts at the same phase of the slot
+    if (check_phase && sof_first >= 0) begin
+      phase = (start - sof_first) % 4;
+      if (copy_phase < 0)
+        copy_phase = phase;
+      else if (phase != copy_phase)
+        fail($sformatf("egress %0d: copy of cell %0d starts at slot phase %0d, earlier copies at %0d",
+                       egress, index, phase, copy_phase));
+    end
+
+    if (check_hold && hold_latency >= 0 && sof_first >= 0) begin
+      sample = start - hold_latency;
+      offset = sample - sof_first;
+      if (offset / 4 >= MAX_SLOTS)
+        ;
+      else if (offset < 0 || offset % 4 != 0)
+        fail($sformatf("egress %0d: copy of cell %0d starting in cycle %0d follows no uc_hold sample",
+                       egress, index, start));
+      else if (slot_hold[offset / 4][egress])
+        fail($sformatf("egress %0d: copy of cell %0d was granted in a slot held by uc_hold (sampled in cycle %0d as %02h)",
+                       egress, index, sample, slot_hold[offset / 4]));
+    end
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Port models, evaluated at the falling edge of clk. Outputs are read for
+  // the current cycle and inputs are driven for sampling at its end.
+
+  always @(negedge clk)
+    if (!finishing)
+      port_cycle();
+
+  function automatic void port_cycle();
+    logic core;
+    core = core_rst_n;
+    if (!reset_applied) begin
+      drive_noise();
+    end else if (core === 1'b1) begin
+      if (core_state != 2)
+        leave_reset();
+      core_state = 2;
+      if (expect_core_fall >= 0 && cycle >= expect_core_fall) begin
+        fail($sformatf("core_rst_n is still high in cycle %0d, four edges after rst_n fell", cycle));
+        expect_core_fall = -1;
+      end
+      watch_slots();
+      watch_ingress_credits();
+      serve_egresses();
+      drive_ingresses();
+      for (int p = 0; p < PORTS; p++)
+        if (credit_now[p])
+          up_held[p]++;
+    end else if (core === 1'b0) begin
+      if (core_state != 1)
+        enter_reset();
+      core_state = 1;
+      if (expect_core_rise >= 0 && cycle >= expect_core_rise) begin
+        fail($sformatf("core_rst_n is still low in cycle %0d, four edges after rst_n rose", cycle));
+        expect_core_rise = -1;
+      end
+      // The first cycle with core_rst_n low may still carry the last beat
+      // and credit; the port models are in reset and ignore both
+      for (int p = 0; p < PORTS; p++) begin
+        if (cycle > core_fall_cycle && ing_credit[p] !== 1'b0)
+          fail($sformatf("ingress %0d: credit while the core is in reset", p));
+        if (cycle > core_fall_cycle && egr_valid[p] !== 1'b0)
+          fail($sformatf("egress %0d: beat while the core is in reset", p));
+      end
+      drive_noise();
+    end else begin
+      if (core_state != 0)
+        fail("core_rst_n is unknown");
+      drive_noise();
+    end
+    cells_unsent = 0;
+    copies_partial = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      cells_unsent += send_q[p].size() + (up_cell[p] >= 0 ? 1 : 0);
+      copies_partial += copy_beats[p] != 0 ? 1 : 0;
+    end
+  endfunction
+
+  function automatic void enter_reset();
+    if (core_state == 2) begin
+      if (expect_core_fall >= 0) begin
+        if (cycle != expect_core_fall)
+          fail($sformatf("core_rst_n fell in cycle %0d, expected %0d", cycle, expect_core_fall));
+        expect_core_fall = -1;
+      end else begin
+        fail("core_rst_n fell while rst_n was high");
+      end
+    end
+    core_fall_cycle = cycle;
+    for (int p = 0; p < PORTS; p++) begin
+      if (up_cell[p] >= 0)
+        cell_state[up_cell[p]] = CELL_LOST;
+      up_cell[p] = -1;
+      up_beat[p] = 0;
+      for (int k = 0; k < sent_cells[p].size(); k++)
+        if (cell_state[sent_cells[p][k]] == CELL_STORED)
+          cell_state[sent_cells[p][k]] = CELL_LOST;
+      sent_cells[p].delete();
+      for (int e = 0; e < PORTS; e++)
+        pair_q[p][e].delete();
+      copies_missing = 0;
+      up_held[p] = 0;
+      up_pulses[p] = 0;
+      up_entered[p] = 0;
+      copy_beats[p] = 0;
+      ds_owed[p] = 0;
+      ds_fill[p] = 0;
+      ds_given[p] = 0;
+      ds_received[p] = 0;
+      exp_corr[p] = 0;
+      exp_uncorr[p] = 0;
+    end
+  endfunction
+
+  function automatic void leave_reset();
+    if (expect_core_rise >= 0) begin
+      if (cycle != expect_core_rise)
+        fail($sformatf("core_rst_n rose in cycle %0d, expected %0d", cycle, expect_core_rise));
+      expect_core_rise = -1;
+    end else begin
+      fail("core_rst_n rose while rst_n was low");
+    end
+    core_rise_cycle = cycle;
+    resets_seen++;
+    sof_first = -1;
+    sof_last = -1;
+    slot_count = 0;
+    copy_phase = -1;
+    for (int p = 0; p < PORTS; p++) begin
+      ds_owed[p] = ds_capacity[p];
+      ds_fill[p] = 0;
+      ds_given[p] = 0;
+      ds_received[p] = 0;
+      copy_beats[p] = 0;
+      burst_gap_reported[p] = 1'b0;
+    end
+  endfunction
+
+  // Drive random beats, gids and credits while the core is in reset: the
+  // engine must take none of them
+  function automatic void drive_noise();
+    for (int p = 0; p < PORTS; p++) begin
+      ing_valid[p] = reset_noise && chance(50);
+      ing_beat[p] = random128();
+      ing_gid[p] = 12'(random32());
+      egr_credit[p] = reset_noise && chance(50);
+    end
+    uc_hold = 8'(random32());
+  endfunction
+
+  function automatic void watch_slots();
+    logic [7:0] hold;
+    logic [7:0] draw;
+    if (uc_sof === 1'b1) begin
+      if (sof_first < 0) begin
+        sof_first = cycle;
+
+      end else if (cycle - sof_last != 4) begin
+        fail($sformatf("uc_sof %0d cycles after the previous one", cycle - sof_last));
+      end
+      sof_last = cycle;
+      hold = hold_fixed;
+      if (slot_count % 2 == 1)
+        hold = hold | hold_alternate;
+      for (int e = 0; e < PORTS; e++)
+        if (hold_random_mask[e] && chance(hold_random_pct))
+          hold[e] = 1'b1;
+      uc_hold = hold;
+      if (slot_count < MAX_SLOTS)
+        slot_hold[slot_count] = hold;
+      slot_count++;
+    end else begin
+      if (uc_sof !== 1'b0)
+        fail("uc_sof is unknown");
+      if (sof_last >= 0 && cycle - sof_last > 4)
+        fail($sformatf("no uc_sof for %0d cycles", cycle - sof_last));
+      // No bound is given for the first slot after reset; 16 slots is generous
+      if (sof_first < 0 && cycle - core_rise_cycle > 64) begin
+        fail("no uc_sof within 64 cycles after reset");
+        sof_first = cycle;
+        sof_last = cycle;
+      end
+      // Outside the sampling cycle uc_hold carries noise
+      draw = random32();
+      uc_hold = 8'(draw);
+    end
+  endfunction
+
+  function automatic void watch_ingress_credits();
+    int since;
+    since = cycle - core_rise_cycle;
+    for (int p = 0; p < PORTS; p++) begin
+      credit_now[p] = 1'b0;
+      if (ing_credit[p] !== 1'b0 && ing_credit[p] !== 1'b1) begin
+        fail($sformatf("ingress %0d: credit is unknown", p));
+        continue;
+      end
+      if (since == 0 && ing_credit[p])
+        fail($sformatf("ingress %0d: credit in the first cycle in which core_rst_n is high", p));
+      if (since >= 1 && since <= STORE_CELLS && !ing_credit[p] && !burst_gap_reported[p]) begin
+        fail($sformatf("ingress %0d: no credit in cycle %0d after reset; the 64 credits must be consecutive", p, since));
+        burst_gap_reported[p] = 1'b1;
+      end
+      if (ing_credit[p]) begin
+        credit_now[p] = 1'b1;
+        up_pulses[p]++;
+        if (up_pulses[p] > STORE_CELLS + up_entered[p])
+          fail($sformatf("ingress %0d: %0d credits returned for %0d cells taken since reset",
+                         p, up_pulses[p], up_entered[p]));
+      end
+    end
+  endfunction
+
+  function automatic void serve_egresses();
+    bit pulse;
+    for (int e = 0; e < PORTS; e++) begin
+      pulse = ds_owed[e] > 0;
+      if (egr_valid[e] === 1'b1) begin
+        if (ds_received[e] >= ds_given[e])
+          fail($sformatf("egress %0d: beat sent with no credit (%0d beats for %0d credits)",
+                         e, ds_received[e] + 1, ds_given[e]));
+        ds_received[e]++;
+        ds_fill[e]++;
+        if (first_beat_cycle < 0)
+          first_beat_cycle = cycle;
+        if (cycle >= window_start && cycle < window_end)
+          window_beats++;
+        if (copy_beats[e] == 0)
+          copy_start[e] = cycle;
+        copy_beat[e][copy_beats[e]] = egr_beat[e];
+        copy_beats[e]++;
+        if (copy_beats[e] == 4) begin
+          copy_beats[e] = 0;
+          copy_arrived(e);
+        end
+      end else if (egr_valid[e] !== 1'b0) begin
+        fail($sformatf("egress %0d: valid is unknown", e));
+      end
+      if (pulse) begin
+        ds_given[e]++;
+        ds_owed[e]--;
+      end
+      egr_credit[e] = pulse;
+      if (ds_fill[e] > 0 && chance(ds_drain_pct[e])) begin
+        ds_fill[e]--;
+        ds_owed[e]++;
+      end
+    end
+  endfunction
+
+  function automatic void drive_ingresses();
+    bit send;
+    int index;
+    for (int p = 0; p < PORTS; p++) begin
+      send = 1'b0;
+      if (up_cell[p] < 0) begin
+        if (send_q[p].size() > 0 && up_held[p] > 0 && up_enable[p] && !chance(up_gap_pct[p])
+            && !(up_wait_burst && cycle - core_rise_cycle <= STORE_CELLS + 8)) begin
+          up_cell[p] = send_q[p].pop_front();
+          make_beats(up_cell[p]);
+          up_beat[p] = 0;
+          up_held[p]--;
+          cell_state[up_cell[p]] = CELL_SENDING;
+          send = 1'b1;
+        end
+      end else if (!chance(up_pause_pct[p])) begin
+        send = 1'b1;
+      end
+      if (send) begin
+        index = up_cell[p];
+        ing_valid[p] = 1'b1;
+        ing_beat[p] = cell_beat[index][up_beat[p]];
+        ing_gid[p] = up_beat[p] == 0 ? 12'(cell_group[index]) : 12'(random32());
+        up_beat[p]++;
+        if (up_beat[p] == 4) begin
+          up_cell[p] = -1;
+          cell_entered(index);
+        end
+      end else begin
+        ing_valid[p] = 1'b0;
+        ing_beat[p] = random128();
+        ing_gid[p] = 12'(random32());
+      end
+    end
+  endfunction
+
+  // Traffic generator
+  always @(posedge clk)
+    if (traffic_on && !finishing)
+      top_up_traffic();
+
+  function automatic void top_up_traffic();
+    int group;
+    int pattern;
+    for (int p = 0; p < PORTS; p++)
+      if (traffic_mask[p] && send_q[p].size() < 2) begin
+        group = traffic_groups[random_range(0, traffic_groups.size() - 1)];
+        pattern = chance(traffic_pattern_pct) ? random_range(1, 3) : 0;
+        void'(send_cell(p, group, pattern));
+      end
+  endfunction
+
+  // prdata must read zero outside the cycle in which pready is high
+  always @(negedge pclk)
+    if (apb_checks && !finishing && pready !== 1'b1 && prdata !== 32'h0)
+      fail($sformatf("prdata is %h while pready is low", prdata));
+
+  // ------------------------------------------------------------------
+  // Waits
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic wait_slots(int count);
+    repeat (4 * count) @(posedge clk);
+  endtask
+
+  task automatic wait_pclk(int count);
+    repeat (count) @(posedge pclk);
+  endtask
+
+  function automatic void report_missing();
+    int shown;
+    shown = 0;
+    for (int p = 0; p < PORTS; p++)
+      for (int e = 0; e < PORTS; e++)
+        if (pair_q[p][e].size() > 0 && shown < 8) begin
+          $display("  ingress %0d to egress %0d: %0d copies outstanding, the oldest cell %0d (entered cycle %0d)",
+                   p, e, pair_q[p][e].size(), pair_q[p][e][0], cell_sent[pair_q[p][e][0]]);
+          shown++;
+        end
+    for (int p = 0; p < PORTS; p++)
+      if (send_q[p].size() > 0 || up_cell[p] >= 0)
+        $display("  ingress %0d: %0d cells unsent, %0d credits held", p, send_q[p].size(), up_held[p]);
+  endfunction
+
+  // A wait that runs out of time reports what is outstanding and ends the
+  // run from one place
+  string stalled_what = "";
+
+  always @(posedge clk)
+    if (stalled_what != "" && !finishing) begin
+      fail($sformatf("%s: %0d cells unsent and %0d copies missing", stalled_what, cells_unsent, copies_missing));
+      report_missing();
+      finish_run();
+    end
+
+  // The totals are those of the last falling edge, so every wait first
+  // lets a whole cycle pass
+  task automatic wait_entered(int limit, string what);
+    int start;
+    start = cycle;
+    do begin
+      @(posedge clk);
+      if (cycle - start > limit) begin
+        stalled_what = what;
+        wait (finishing);
+      end
+    end while (cells_unsent > 0);
+  endtask
+
+  task automatic wait_delivered(int limit, string what);
+    int start;
+    start = cycle;
+    do begin
+      @(posedge clk);
+      if (cycle - start > limit) begin
+        stalled_what = what;
+        wait (finishing);
+      end
+    end while (cells_unsent > 0 || copies_missing > 0 || copies_partial > 0);
+  endtask
+
+  function automatic bit credits_back();
+    for (int p = 0; p < PORTS; p++)
+      if (up_held[p] != STORE_CELLS)
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // All copies out and every credit back at the upstream
+  task automatic wait_quiet(int limit, string what);
+    int start;
+    wait_delivered(limit, what);
+    start = cycle;
+    while (!credits_back() && cycle - start < 400)
+      @(posedge clk);
+    if (!credits_back())
+      for (int p = 0; p < PORTS; p++)
+        if (up_held[p] != STORE_CELLS)
+          fail($sformatf("%s: ingress %0d holds %0d credits, expected %0d", what, p, up_held[p], STORE_CELLS));
+  endtask
+
+  // ------------------------------------------------------------------
+  // APB master. Inputs change 1 ns after the rising edge of pclk, and
+  // outputs are read at the falling edge. One process drives the bus and
+  // the runs post their accesses to it.
+
+  logic [15:0] request_address;
+  bit          request_write;
+  logic [31:0] request_data;
+  bit          request_idle;
+  bit          request_pending = 1'b0;
+  logic [31:0] response_data;
+  bit          response_error;
+  bit          response_cut;
+
+  initial
+    forever begin
+      wait (request_pending);
+      if (request_idle)
+        apb_release();
+      else
+        apb_transfer();
+      request_pending = 1'b0;
+    end
+
+  task automatic apb_transfer();
+    int waits;
+    logic [31:0] draw;
+    response_data = 32'h0;
+    response_error = 1'b0;
+    response_cut = 1'b0;
+    waits = 0;
+    @(posedge pclk);
+    #1;
+    draw = random32();
+    psel = 1'b1;
+    penable = 1'b0;
+    pwrite = request_write;
+    paddr = request_address;
+    pwdata = request_write ? request_data : draw;
+    apb_phase = 1;
+    @(posedge pclk);
+    #1;
+    if (apb_abort) begin
+      response_cut = 1'b1;
+      apb_phase = 0;
+      return;
+    end
+    penable = 1'b1;
+    apb_phase = 2;
+    forever begin
+      @(negedge pclk);
+      if (apb_abort) begin
+        response_cut = 1'b1;
+        break;
+      end
+      if (pready === 1'b1)
+        break;
+      if (pready !== 1'b0)
+        fail($sformatf("APB access to %h: pready is unknown", request_address));
+      waits++;
+      if (waits > APB_WAIT_LIMIT) begin
+        fail($sformatf("APB access to %h took more than %0d wait states", request_address, APB_WAIT_LIMIT));
+        finish_run();
+      end
+    end
+    if (!response_cut) begin
+      response_data = prdata;
+      response_error = pslverr === 1'b1;
+      if (pslverr !== 1'b0 && pslverr !== 1'b1)
+        fail($sformatf("APB access to %h: pslverr is unknown", request_address));
+    end
+    apb_done_time = $realtime + 5.0;
+    apb_phase = 0;
+  endtask
+
+  task automatic apb_release();
+    logic [31:0] draw;
+    @(posedge pclk);
+    #1;
+    draw = random32();
+    psel = 1'b0;
+    penable = 1'b0;
+    pwrite = draw[31];
+    paddr = draw[15:0];
+    pwdata = random32();
+  endtask
+
+  // An access starts in the first pclk cycle after the call. Successive
+  // calls with no apb_idle between them give back-to-back accesses.
+  task automatic apb_xfer(input logic [15:0] address, input bit write, input logic [31:0] data,
+                          output logic [31:0] read_data, output bit error, output bit cut);
+    request_address = address;
+    request_write = write;
+    request_data = data;
+    request_idle = 1'b0;
+    request_pending = 1'b1;
+    wait (!request_pending);
+    read_data = response_data;
+    error = response_error;
+    cut = response_cut;
+  endtask
+
+  task automatic apb_idle();
+    request_idle = 1'b1;
+    request_pending = 1'b1;
+    wait (!request_pending);
+  endtask
+
+  // Expected error: 0 or 1, or -1 for either
+  task automatic apb_write(input logic [15:0] address, input logic [31:0] data, input int expect_error,
+                           output bit error);
+    logic [31:0] read_data;
+    bit cut;
+    apb_xfer(address, 1'b1, data, read_data, error, cut);
+    apb_idle();
+    if (expect_error >= 0 && error != expect_error[0])
+      fail($sformatf("APB write to %h ended with pslverr %0d, expected %0d", address, error, expect_error));
+  endtask
+
+  task automatic apb_read(input logic [15:0] address, input int expect_error,
+                          output logic [31:0] read_data, output bit error);
+    bit cut;
+    apb_xfer(address, 1'b0, 32'h0, read_data, error, cut);
+    apb_idle();
+    if (expect_error >= 0 && error != expect_error[0])
+      fail($sformatf("APB read of %h ended with pslverr %0d, expected %0d", address, error, expect_error));
+  endtask
+
+  task automatic reg_write(input logic [15:0] address, input logic [31:0] data);
+    bit error;
+    apb_write(address, data, 0, error);
+  endtask
+
+  task automatic reg_check(input logic [15:0] address, input logic [31:0] expected, input string what);
+    logic [31:0] value;
+    bit error;
+    apb_read(address, 0, value, error);
+    if (!error && value !== expected)
+      fail($sformatf("%s (%h) reads %h, expected %h", what, address, value, expected));
+  endtask
+
+  function automatic logic [15:0] addr_inject(int slice);
+    return 16'h0100 + 16'(4 * slice);
+  endfunction
+
+  function automatic logic [15:0] addr_corr(int slice);
+    return 16'h0200 + 16'(8 * slice);
+  endfunction
+
+  function automatic logic [15:0] addr_uncorr(int slice);
+    return 16'h0204 + 16'(8 * slice);
+  endfunction
+
+  function automatic logic [15:0] addr_table(int group, bit high);
+    return (high ? 16'h8000 : 16'h4000) + 16'(4 * group);
+  endfunction
+
+  // Write a bitmap through TABLE_LO or TABLE_HI at random. Cells whose
+  // lookup may meet the write are marked busy three cycles before the
+  // setup phase.
+  task automatic table_write(int group, logic [7:0] value);
+    bit high;
+    bit error;
+    bit cut;
+    logic [31:0] read_data;
+    logic [31:0] draw;
+    draw = random32();
+    high = draw[0];
+    table_before[group] = table_known[group] ? table_value[group] : value;
+    table_value[group] = value;
+    table_busy[group] = 1'b1;
+    #(3.0 * period_ns);
+    apb_xfer(addr_table(group, high), 1'b1, {draw[31:8], value}, read_data, error, cut);
+    apb_idle();
+    if (error)
+      fail($sformatf("table write of group %0d ended with pslverr", group));
+    table_done[group] = apb_done_time;
+    table_busy[group] = 1'b0;
+    table_known[group] = 1'b1;
+  endtask
+
+  // Read a group from all eight slices, slice S in bits 8S+7:8S
+  task automatic table_read(int group, output logic [63:0] slices, output bit error);
+    logic [31:0] low_word;
+    logic [31:0] high_word;
+    bit low_error;
+    bit high_error;
+    apb_read(addr_table(group, 1'b0), -1, low_word, low_error);
+    apb_read(addr_table(group, 1'b1), -1, high_word, high_error);
+    slices = {high_word, low_word};
+    error = low_error || high_error;
+  endtask
+
+  function automatic bit slices_agree(logic [63:0] slices);
+    for (int s = 1; s < PORTS; s++)
+      if (slices[8*s +: 8] != slices[7:0])
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  task automatic table_check(int group);
+    logic [63:0] slices;
+    bit error;
+    table_read(group, slices, error);
+    if (error)
+      fail($sformatf("table read of group %0d ended with pslverr", group));
+    else if (slices !== {8{table_value[group]}})
+      fail($sformatf("group %0d reads %h from slices 7 to 0, expected %02h in each",
+                     group, slices, table_value[group]));
+  endtask
+
+  // Loops that call tasks carry Verilator's unroll_disable pragma. Unrolled,
+  // every inlined APB access is copied per iteration and the generated
+  // model takes many minutes to compile.
+
+  // Read a group after an access that a reset cut, with three of the
+  // groups that share its table word (all 15 when whole is set): every
+  // slice must agree, the cut group must hold its old or its new bitmap,
+  // and its neighbours must be untouched
+  task automatic word_check(int cut_group, logic [7:0] old_value, logic [7:0] new_value, bit must_be_new,
+                            bit whole = 1'b0);
+    logic [63:0] slices;
+    bit error;
+    int base;
+    int g;
+    base = cut_group & ~15;
+    /* verilator unroll_disable */
+    for (int k = 0; k < (whole ? 16 : 4); k++) begin
+      if (whole)
+        g = base + k;
+      else if (k == 0)
+        g = cut_group;
+      else
+        g = base + random_range(0, 15);
+      table_read(g, slices, error);
+      if (error) begin
+        fail($sformatf("table read of group %0d ended with pslverr", g));
+        continue;
+      end
+      if (!slices_agree(slices))
+        fail($sformatf("group %0d differs between slices: %h", g, slices));
+      if (g == cut_group) begin
+        if (slices[7:0] != new_value && (must_be_new || slices[7:0] != old_value))
+          fail($sformatf("group %0d reads %02h after the cut write, expected %02h%s", g, slices[7:0], new_value,
+                         must_be_new ? "" : $sformatf(" or %02h", old_value)));
+        table_value[g] = slices[7:0];
+        table_known[g] = 1'b1;
+      end else if (slices !== {8{table_value[g]}}) begin
+        fail($sformatf("group %0d reads %h, expected %02h in each slice: a cut write disturbed its word",
+                       g, slices, table_value[g]));
+      end
+    end
+  endtask
+
+  task automatic check_counters(string what);
+    /* verilator unroll_disable */
+    for (int s = 0; s < PORTS; s++) begin
+      reg_check(addr_corr(s), 32'(exp_corr[s]), $sformatf("%s: ERR_CORR[%0d]", what, s));
+      reg_check(addr_uncorr(s), 32'(exp_uncorr[s]), $sformatf("%s: ERR_UNCORR[%0d]", what, s));
+    end
+  endtask
+
+  // ------------------------------------------------------------------
+  // Resets
+
+  task automatic core_reset_assert();
+    @(posedge clk);
+    #(quarter_ns);
+    rst_n = 1'b0;
+    expect_core_fall = cycle + 4;
+  endtask
+
+  task automatic core_reset_release();
+    @(posedge clk);
+    #(quarter_ns);
+    rst_n = 1'b1;
+    expect_core_rise = cycle + 4;
+  endtask
+
+  task automatic wait_core_up(int extra);
+    int start;
+    start = cycle;
+    while (core_state != 2 || rst_n !== 1'b1 || expect_core_rise >= 0) begin
+      @(posedge clk);
+      if (cycle - start > 200) begin
+        fail("core_rst_n did not rise");
+        finish_run();
+      end
+    end
+    while (cycle < core_rise_cycle + extra)
+      @(posedge clk);
+  endtask
+
+  task automatic power_on_reset();
+    logic [31:0] draw;
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    draw = random32();
+    psel = 1'b0;
+    penable = 1'b0;
+    pwrite = 1'b0;
+    paddr = draw[15:0];
+    pwdata = random32();
+    uc_hold = 8'h00;
+    for (int p = 0; p < PORTS; p++) begin
+      ing_valid[p] = 1'b0;
+      ing_beat[p] = '0;
+      ing_gid[p] = '0;
+      egr_credit[p] = 1'b0;
+      up_held[p] = 0;
+      up_cell[p] = -1;
+      up_beat[p] = 0;
+      up_gap_pct[p] = 0;
+      up_pause_pct[p] = 0;
+      up_enable[p] = 1'b1;
+      ds_drain_pct[p] = 100;
+      copy_beats[p] = 0;
+    end
+    for (int g = 0; g < GROUPS; g++) begin
+      group_used[g] = 1'b0;
+      table_known[g] = 1'b0;
+      table_busy[g] = 1'b0;
+      table_done[g] = -1000.0;
+    end
+    repeat (8) @(posedge clk);
+    reset_applied = 1'b1;
+    repeat (4) @(posedge clk);
+    @(posedge pclk);
+    #1;
+    presetn = 1'b1;
+    repeat (3) @(posedge pclk);
+    core_reset_release();
+    wait_core_up(STORE_CELLS + 4);
+    apb_checks = 1'b1;
+    progress("out of reset");
+  endtask
+
+  // ------------------------------------------------------------------
+  // End of a run
+
+  function automatic void final_checks();
+    logic [7:0] got;
+    /* verilator unroll_disable */
+    for (int p = 0; p < PORTS; p++)
+      for (int e = 0; e < PORTS; e++)
+        for (int k = 0; k < pair_q[p][e].size(); k++)
+          if (!optional_at(pair_q[p][e][k], e))
+            fail($sformatf("cell %0d from ingress %0d never reached egress %0d", pair_q[p][e][k], p, e));
+    /* verilator unroll_disable */
+    for (int c = 0; c < cell_count; c++) begin
+      if (cell_state[c] != CELL_STORED && cell_state[c] != CELL_DONE)
+        continue;
+      got = cell_got[c];
+      if (cell_drop[c] && got != 8'h00)
+        fail($sformatf("cell %0d from ingress %0d had an uncorrectable error but was copied to %02h",
+                       c, cell_port[c], got));
+      else if (!cell_drop[c] && got != cell_map[c] && !(cell_either[c] && got == cell_other_map[c]))
+        fail($sformatf("cell %0d from ingress %0d was copied to %02h, expected %02h%s", c, cell_port[c], got,
+                       cell_map[c], cell_either[c] ? $sformatf(" or %02h", cell_other_map[c]) : ""));
+    end
+    /* verilator unroll_disable */
+    for (int p = 0; p < PORTS; p++) begin
+      if (up_held[p] != STORE_CELLS)
+        fail($sformatf("ingress %0d holds %0d credits at the end, expected %0d", p, up_held[p], STORE_CELLS));
+      if (copy_beats[p] != 0)
+        fail($sformatf("egress %0d ended in the middle of a copy", p));
+    end
+  endfunction
+
+  task automatic drain(string what);
+    traffic_on = 1'b0;
+    hold_fixed = 8'h00;
+    hold_alternate = 8'h00;
+    hold_random_mask = 8'h00;
+    for (int p = 0; p < PORTS; p++) begin
+      up_enable[p] = 1'b1;
+      ds_drain_pct[p] = 100;
+    end
+    progress($sformatf("draining after %s", what));
+    wait_quiet(20000, what);
+    wait_slots(50);
+    final_checks();
+    check_counters("end of run");
+    reg_check(16'h0000, ID_VALUE, "ID");
+  endtask
+
+  function automatic void finish_run();
+    if (finishing)
+      return;
+    finishing = 1'b1;
+    $display("%s: %0d cells, %0d copies checked, %0d cycles, %0d core resets", test_name, cell_count,
+             copy_count, cycle, resets_seen);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL (%0d errors)", errors);
+    $finish(0);
+  endfunction
+
+  always @(posedge clk)
+    if (!finishing && (errors >= ERROR_LIMIT || cycle > WATCHDOG_CYCLES)) begin
+      if (cycle > WATCHDOG_CYCLES)
+        fail("watchdog: the run did not end");
+      finish_run();
+    end
+
+  // ------------------------------------------------------------------
+  // Helpers for the runs
+
+  function automatic int pick_group();
+    int group;
+    do
+      group = random_range(0, GROUPS - 1);
+    while (group_used[group]);
+    group_used[group] = 1'b1;
+    return group;
+  endfunction
+
+  function automatic logic [7:0] random_bitmap(bit allow_empty);
+    logic [7:0] map;
+    int kind;
+    kind = random_range(0, 15);
+    if (kind == 0)
+      map = 8'hFF;
+    else if (kind <= 3)
+      map = 8'h01 << random_range(0, 7);
+    else if (kind == 4 && allow_empty)
+      map = 8'h00;
+    else
+      do map = 8'(random32()); while (map == 8'h00);
+    return map;
+  endfunction
+
+  task automatic program_traffic_groups(int count, bit allow_empty);
+    int group;
+    traffic_groups.delete();
+    /* verilator unroll_disable */
+    for (int k = 0; k < count; k++) begin
+      group = pick_group();
+      table_write(group, random_bitmap(allow_empty));
+      traffic_groups.push_back(group);
+    end
+  endtask
+
+  task automatic random_ports(int gap_max, int pause_max);
+    for (int p = 0; p < PORTS; p++) begin
+      up_gap_pct[p] = random_range(0, gap_max);
+      up_pause_pct[p] = random_range(0, pause_max);
+    end
+  endtask
+
+  // ------------------------------------------------------------------
+  // workload: sustained random multicast on every port, with table
+  // rewrites and register reads over APB
+
+  bit apb_background_on = 1'b0;
+  bit apb_background_done = 1'b1;
+
+  task automatic apb_background();
+    int group;
+    int kind;
+    apb_background_done = 1'b0;
+    while (apb_background_on) begin
+      kind = random_range(0, 9);
+      group = traffic_groups[random_range(0, traffic_groups.size() - 1)];
+      if (kind < 4)
+        table_write(group, random_bitmap(1'b1));
+      else if (kind < 6)
+        table_check(group);
+      else if (kind == 6)
+        reg_check(addr_corr(random_range(0, 7)), 32'h0, "ERR_CORR");
+      else if (kind == 7)
+        reg_check(addr_uncorr(random_range(0, 7)), 32'h0, "ERR_UNCORR");
+      else if (kind == 8)
+        reg_check(16'h0000, ID_VALUE, "ID");
+      else
+        reg_check(addr_inject(random_range(0, 7)), 32'h0, "ERR_INJECT");
+      wait_pclk(random_range(0, 20));
+    end
+    apb_background_done = 1'b1;
+  endtask
+
+  task automatic test_workload();
+    int beats;
+    for (int e = 0; e < PORTS; e++)
+      ds_capacity[e] = random_range(4, 32);
+    power_on_reset();
+    program_traffic_groups(48, 1'b1);
+    hold_random_mask = 8'hFF;
+    hold_random_pct = 4;
+    traffic_on = 1'b1;
+    apb_background_on = 1'b1;
+    fork
+      apb_background();
+    join_none
+    for (int phase = 0; phase < 5; phase++) begin
+      random_ports(phase == 0 ? 5 : 40, 15);
+      for (int e = 0; e < PORTS; e++)
+        ds_drain_pct[e] = random_range(55, 100);
+      progress($sformatf("traffic phase %0d", phase));
+      wait_slots(500);
+    end
+    apb_background_on = 1'b0;
+    wait (apb_background_done);
+    beats = 0;
+    for (int e = 0; e < PORTS; e++)
+      beats += ds_received[e];
+    progress($sformatf("%0d egress beats in %0d cycles", beats, cycle - core_rise_cycle));
+  endtask
+
+  // ------------------------------------------------------------------
+  // saturation: broadcast cells back to back from every ingress
+
+  task automatic test_saturation();
+    int group;
+    int fill;
+    group = 12'h5A3;
+    power_on_reset();
+    table_write(group, 8'hFF);
+    check_phase = 1'b1;
+    traffic_groups.delete();
+    traffic_groups.push_back(group);
+    traffic_pattern_pct = 0;
+    traffic_on = 1'b1;
+    while (first_beat_cycle < 0)
+      @(posedge clk);
+    window_start = first_beat_cycle + 4 * 50;
+    window_end = window_start + 4 * 400;
+    progress($sformatf("first egress beat in cycle %0d, window %0d to %0d", first_beat_cycle, window_start,
+                       window_end));
+    while (cycle <= window_end)
+      @(posedge clk);
+    traffic_on = 1'b0;
+    fill = window_beats * 100 / (PORTS * 4 * 400);
+    progress($sformatf("%0d beats in the window", window_beats));
+    $display("FIGURE egress_fill_pct %0d", fill);
+    if (fill < 95)
+      fail($sformatf("egress fill %0d%% is below 95%%", fill));
+  endtask
+
+  // ------------------------------------------------------------------
+  // backtoback: fanout-1 heads leave one per slot
+
+  int one_group [PORTS];
+
+  task automatic program_one_groups(int base);
+    /* verilator unroll_disable */
+    for (int e = 0; e < PORTS; e++) begin
+      one_group[e] = base + e;
+      table_write(one_group[e], 8'h01 << e);
+    end
+  endtask
+
+  task automatic hold_all_and_load();
+    hold_fixed = 8'hFF;
+    wait_slots(3);
+  endtask
+
+  task automatic release_and_deliver(string what);
+    int copies_before;
+    wait_entered(4000, what);
+    copies_before = copy_count;
+    wait_slots(10);
+    if (copy_count != copies_before)
+      fail($sformatf("%s: %0d copies left while every egress was held", what, copy_count - copies_before));
+    hold_fixed = 8'h00;
+    wait_delivered(4000, what);
+  endtask
+
+  function automatic void check_spacing(int cells [$], string what);
+    /* verilator unroll_disable */
+    for (int k = 1; k < cells.size(); k++)
+      if (cell_first[cells[k]] - cell_first[cells[k-1]] != 4)
+        fail($sformatf("%s: cell %0d starts %0d cycles after cell %0d, expected 4", what, cells[k],
+                       cell_first[cells[k]] - cell_first[cells[k-1]], cells[k-1]));
+  endfunction
+
+  task automatic test_backtoback();
+    int cells [$];
+    int per_port [PORTS][$];
+    int egress;
+    int previous;
+    power_on_reset();
+    program_one_groups(12'h210);
+    check_phase = 1'b1;
+
+    progress("one ingress, consecutive heads to different egresses");
+    hold_all_and_load();
+    previous = -1;
+    /* verilator unroll_disable */
+    for (int k = 0; k < 24; k++) begin
+      do egress = random_range(0, 7); while (egress == previous);
+      previous = egress;
+      cells.push_back(send_cell(2, one_group[egress]));
+    end
+    release_and_deliver("one ingress");
+    check_spacing(cells, "ingress 2");
+
+    progress("every ingress, a permutation of egresses in each slot");
+    hold_all_and_load();
+    /* verilator unroll_disable */
+    for (int k = 0; k < 16; k++)
+      for (int p = 0; p < PORTS; p++)
+        per_port[p].push_back(send_cell(p, one_group[(p + k) % PORTS], k % 4));
+    release_and_deliver("permutation");
+    /* verilator unroll_disable */
+    for (int p = 0; p < PORTS; p++)
+      check_spacing(per_port[p], $sformatf("ingress %0d", p));
+
+    progress("one ingress, consecutive heads to one egress");
+    cells.delete();
+    hold_all_and_load();
+    /* verilator unroll_disable */
+    for (int k = 0; k < 16; k++)
+      cells.push_back(send_cell(5, one_group[3]));
+    release_and_deliver("one egress");
+    check_spacing(cells, "ingress 5 to egress 3");
+
+    progress("one ingress without a hold, cells back to back");
+    cells.delete();
+    /* verilator unroll_disable */
+    for (int k = 0; k < 32; k++)
+      cells.push_back(send_cell(6, one_group[k % PORTS]));
+    wait_delivered(4000, "back to back");
+  endtask
+
+  // ------------------------------------------------------------------
+  // headwait: the eight-slot bound, measured at the egress ports
+  //
+  // A head requests from the slot in which it becomes head and, while its
+  // egresses are neither held nor full, is granted within eight slots, so
+  // its first and last grants are at most seven slots (28 cycles) apart.
+  // With credits always returned no copy waits in an egress buffer, so
+  // every copy reaches its port a fixed time after its grant, and the
+  // spread at the ports equals that of the grants. One slot is added as
+  // margin for the fixed pipeline, giving SPREAD_LIMIT = 32 cycles.
+  //
+  // The next cell of an ingress becomes head in the slot after its
+  // predecessor's last grant if it is already in the next-cell register,
+  // so its first copy starts at least 4 cycles after that copy and its last
+  // at most 32 cycles after it, 36 with the margin (HEAD_AFTER_PREVIOUS).
+  // A cell that finds its queue empty is framed, written and committed
+  // (lookup in cycle 0, commit in cycle 2) within 7 cycles of its fourth
+  // beat at the port, read in the next cycle 0, corrected into the
+  // next-cell register in cycle 2 and moved to the head at the end of
+  // cycle 3: it requests within 13 cycles. Its last grant follows within
+  // 7 slots and cycle 2, and the copy reaches the port 5 cycles after G
+  // (XI, XO, EI, buffer, output register): 47 cycles in all.
+  // HEAD_AFTER_ARRIVAL = 64 leaves about four slots of margin.
+
+  function automatic void check_head_waits(output int worst_spread, output int worst_wait);
+    int index;
+    int previous_last;
+    int limit;
+    worst_spread = 0;
+    worst_wait = 0;
+    /* verilator unroll_disable */
+    for (int p = 0; p < PORTS; p++) begin
+      previous_last = -1;
+      /* verilator unroll_disable */
+      for (int k = 0; k < sent_cells[p].size(); k++) begin
+        index = sent_cells[p][k];
+        if (cell_got[index] == 8'h00)
+          continue;
+        if (cell_last[index] - cell_first[index] > worst_spread)
+          worst_spread = cell_last[index] - cell_first[index];
+        if (cell_last[index] - cell_first[index] > SPREAD_LIMIT)
+          fail($sformatf("cell %0d from ingress %0d: copies spread over %0d cycles, the bound is %0d",
+                         index, p, cell_last[index] - cell_first[index], SPREAD_LIMIT));
+        if (previous_last >= 0 && cell_first[index] < previous_last + 4)
+          fail($sformatf("cell %0d from ingress %0d: first copy %0d cycles after the last copy of the cell before it",
+                         index, p, cell_first[index] - previous_last));
+        limit = cell_sent[index] + HEAD_AFTER_ARRIVAL;
+        if (previous_last >= 0 && previous_last + HEAD_AFTER_PREVIOUS > limit)
+          limit = previous_last + HEAD_AFTER_PREVIOUS;
+        if (cell_last[index] > limit)
+          fail($sformatf("cell %0d from ingress %0d: last copy in cycle %0d, later than the bound %0d",
+                         index, p, cell_last[index], limit));
+        if (previous_last >= 0 && cell_last[index] - previous_last > worst_wait)
+          worst_wait = cell_last[index] - previous_last;
+        previous_last = cell_last[index];
+      end
+    end
+  endfunction
+
+  // Heads that became head in the same slot leave in a rotating order
+  function automatic void check_rotation(int cells [PORTS], string what);
+    int order [PORTS];
+    int swap;
+    for (int k = 0; k < PORTS; k++)
+      order[k] = cells[k];
+    for (int i = 0; i < PORTS; i++)
+      for (int j = 0; j < PORTS - 1 - i; j++)
+        if (cell_first[order[j]] > cell_first[order[j+1]]) begin
+          swap = order[j];
+          order[j] = order[j+1];
+          order[j+1] = swap;
+        end
+    /* verilator unroll_disable */
+    for (int k = 0; k < PORTS; k++)
+      if (cell_last[order[k]] != cell_first[order[k]])
+        fail($sformatf("%s: broadcast cell %0d from ingress %0d was split over several slots", what, order[k],
+                       cell_port[order[k]]));
+    /* verilator unroll_disable */
+    for (int k = 1; k < PORTS; k++) begin
+      if (cell_first[order[k]] - cell_first[order[k-1]] != 4)
+        fail($sformatf("%s: head of ingress %0d left %0d cycles after that of ingress %0d, expected 4", what,
+                       cell_port[order[k]], cell_first[order[k]] - cell_first[order[k-1]], cell_port[order[k-1]]));
+      if (cell_port[order[k]] != (cell_port[order[k-1]] + 1) % PORTS)
+        fail($sformatf("%s: heads left in the order %0d, %0d, not in rotating order", what,
+                       cell_port[order[k-1]], cell_port[order[k]]));
+    end
+  endfunction
+
+  task automatic test_headwait();
+    int broadcast;
+    int cells [PORTS];
+    int worst_spread;
+    int worst_wait;
+    power_on_reset();
+    broadcast = 12'h0C7;
+    group_used[broadcast] = 1'b1;
+    table_write(broadcast, 8'hFF);
+    program_traffic_groups(24, 1'b0);
+    check_phase = 1'b1;
+
+    progress("random multicast, no hold, credits always returned");
+    random_ports(60, 10);
+    traffic_on = 1'b1;
+    wait_slots(700);
+    random_ports(5, 0);
+    wait_slots(500);
+    traffic_on = 1'b0;
+    wait_quiet(8000, "random multicast");
+
+    progress("eight broadcast heads in one slot");
+    random_ports(0, 0);
+    /* verilator unroll_disable */
+    for (int round = 0; round < 4; round++) begin
+      wait_cycles(random_range(1, 9));
+      /* verilator unroll_disable */
+      for (int p = 0; p < PORTS; p++)
+        cells[p] = send_cell(p, broadcast);
+      wait_quiet(2000, "broadcast heads");
+      check_rotation(cells, $sformatf("round %0d", round));
+    end
+
+    check_head_waits(worst_spread, worst_wait);
+    progress($sformatf("widest copy spread %0d cycles, longest head turn %0d cycles", worst_spread, worst_wait));
+  endtask
+
+  // ------------------------------------------------------------------
+  // unicast: no multicast copy is granted to a held egress
+
+  task automatic test_unicast();
+    int cells [PORTS];
+    int release_slot [PORTS];
+    int latency [PORTS];
+    int slot_before;
+    int copies_before;
+    int egress;
+    power_on_reset();
+    for (int g = 12'h330; g < 12'h338; g++)
+      group_used[g] = 1'b1;
+    program_one_groups(12'h330);
+    program_traffic_groups(16, 1'b0);
+    check_phase = 1'b1;
+
+    // Calibrate: a held cell is granted in the first slot after its egress
+    // is released, so its copy starts a fixed time after that uc_sof
+    progress("calibration: all held, then one egress released at a time");
+    hold_fixed = 8'hFF;
+    wait_slots(3);
+    /* verilator unroll_disable */
+    for (int p = 0; p < PORTS; p++)
+      cells[p] = send_cell(p, one_group[(p + 3) % PORTS]);
+    wait_entered(1000, "calibration");
+    copies_before = copy_count;
+    wait_slots(40);
+    if (copy_count != copies_before)
+      fail("copies left while every egress was held");
+    /* verilator unroll_disable */
+    for (int e = 0; e < PORTS; e++) begin
+      slot_before = slot_count;
+      hold_fixed[e] = 1'b0;
+      wait_slots(4);
+      release_slot[e] = -1;
+      for (int n = slot_before; n < slot_count && release_slot[e] < 0; n++)
+        if (!slot_hold[n][e])
+          release_slot[e] = n;
+    end
+    wait_delivered(1000, "calibration");
+    for (int p = 0; p < PORTS; p++) begin
+      egress = (p + 3) % PORTS;
+      latency[egress] = cell_first[cells[p]] - (sof_first + 4 * release_slot[egress]);
+    end
+    /* verilator unroll_disable */
+    for (int e = 0; e < PORTS; e++)
+      if (latency[e] != latency[0])
+        fail($sformatf("egress %0d: copy %0d cycles after its release, egress 0 after %0d", e, latency[e],
+                       latency[0]));
+    hold_latency = latency[0];
+    progress($sformatf("a copy starts %0d cycles after the uc_sof that releases its egress", hold_latency));
+    if (hold_latency < 4 || hold_latency > 24)
+      fail($sformatf("release-to-copy latency of %0d cycles is not plausible", hold_latency));
+    check_hold = 1'b1;
+
+    progress("egresses 0 and 5 held in alternate slots, the others at random");
+    random_ports(20, 5);
+    hold_alternate = 8'h21;
+    hold_random_mask = 8'hDE;
+    hold_random_pct = 30;
+    traffic_on = 1'b1;
+    wait_slots(600);
+    hold_alternate = 8'h00;
+
+    progress("every egress held for 160 slots");
+    hold_fixed = 8'hFF;
+    hold_random_mask = 8'h00;
+    wait_slots(4);
+    copies_before = copy_count;
+    wait_slots(160);
+    if (copy_count != copies_before)
+      fail($sformatf("%0d copies left while every egress was held", copy_count - copies_before));
+    /* verilator unroll_disable */
+    for (int p = 0; p < PORTS; p++)
+      if (up_held[p] != 0)
+        fail($sformatf("ingress %0d still holds %0d credits after 160 held slots", p, up_held[p]));
+    traffic_on = 1'b0;
+    hold_fixed = 8'h00;
+    wait_quiet(20000, "release of all egresses");
+
+    progress("egress 4 held for 150 slots, traffic on the others");
+    hold_fixed = 8'h10;
+    traffic_on = 1'b1;
+    wait_slots(150);
+    hold_fixed = 8'h00;
+    wait_slots(100);
+  endtask
+
+  // ------------------------------------------------------------------
+  // twoingress: copies from two ingresses to one egress in consecutive slots
+
+  task automatic two_to_one(int first_port, int second_port, int egress, int count, int pattern);
+    /* verilator unroll_disable */
+    for (int k = 0; k < count; k++) begin
+      void'(send_cell(first_port, one_group[egress], pattern));
+      void'(send_cell(second_port, one_group[egress], pattern == 1 ? 2 : pattern));
+    end
+  endtask
+
+  // After the release the two heads alternate: a new head has waited less
+  // than the other ingress's head
+  function automatic void check_alternation(int egress, int from_copy, int expected, string what);
+    int last_start;
+    int last_port;
+    int seen;
+    int index;
+    last_start = -1;
+    last_port = -1;
+    seen = 0;
+    /* verilator unroll_disable */
+    for (int k = from_copy; k < copy_count && k < MAX_COPIES; k++) begin
+      if (copy_egress_rec[k] != egress)
+        continue;
+      index = copy_cell_rec[k];
+      if (last_start >= 0) begin
+        if (copy_start_rec[k] - last_start != 4)
+          fail($sformatf("%s: copy of cell %0d starts %0d cycles after the one before, expected 4", what, index,
+                         copy_start_rec[k] - last_start));
+        if (cell_port[index] == last_port)
+          fail($sformatf("%s: two consecutive copies from ingress %0d; the other ingress's head has waited longer",
+                         what, last_port));
+      end
+      last_start = copy_start_rec[k];
+      last_port = cell_port[index];
+      seen++;
+    end
+    if (seen != expected)
+      fail($sformatf("%s: %0d copies at egress %0d, expected %0d", what, seen, egress, expected));
+  endfunction
+
+  task automatic test_twoingress();
+    int from_copy;
+    power_on_reset();
+    program_one_groups(12'h450);
+    check_phase = 1'b1;
+
+    progress("ingresses 0 and 1 to egress 6, all ones against all zeros");
+    hold_fixed = 8'h40;
+    wait_slots(3);
+    two_to_one(0, 1, 6, 12, 1);
+    wait_entered(2000, "two to one");
+    wait_slots(10);
+    from_copy = copy_count;
+    hold_fixed = 8'h00;
+    wait_delivered(2000, "two to one");
+    check_alternation(6, from_copy, 24, "egress 6");
+
+    progress("four pairs of ingresses, one egress each, random payloads");
+    hold_fixed = 8'hA5;
+    wait_slots(3);
+    two_to_one(0, 1, 5, 10, 0);
+    two_to_one(2, 3, 0, 10, 3);
+    two_to_one(4, 5, 2, 10, 1);
+    two_to_one(6, 7, 7, 10, 0);
+    wait_entered(2000, "pairs");
+    wait_slots(10);
+    from_copy = copy_count;
+    hold_fixed = 8'h00;
+    wait_delivered(2000, "pairs");
+    check_alternation(5, from_copy, 20, "egress 5");
+    check_alternation(0, from_copy, 20, "egress 0");
+    check_alternation(2, from_copy, 20, "egress 2");
+    check_alternation(7, from_copy, 20, "egress 7");
+
+    progress("ingresses 0 and 1 to egress 6 without a hold");
+    /* verilator unroll_disable */
+    for (int k = 0; k < 40; k++) begin
+      void'(send_cell(0, one_group[6], random_range(0, 3)));
+      void'(send_cell(1, one_group[6], random_range(0, 3)));
+    end
+    wait_delivered(4000, "two to one, no hold");
+  endtask
+
+  // ------------------------------------------------------------------
+  // table: writes and read-back through TABLE_LO and TABLE_HI
+
+  task automatic test_table();
+    int groups [$];
+    int shuffled [$];
+    int group;
+    int swap;
+    int position;
+    logic [31:0] value;
+    logic [31:0] read_data;
+    logic [15:0] unmapped [$];
+    bit error;
+    bit cut;
+    power_on_reset();
+
+    progress("ID and the reset values");
+    /* verilator unroll_disable */
+    for (int k = 0; k < 3; k++)
+      reg_check(16'h0000, ID_VALUE, "ID");
+    /* verilator unroll_disable */
+    for (int s = 0; s < PORTS; s++)
+      reg_check(addr_inject(s), 32'h0, $sformatf("ERR_INJECT[%0d]", s));
+    check_counters("after reset");
+
+    progress("writes to 256 groups");
+    for (int g = 0; g < 16; g++) begin
+      groups.push_back(g);
+      groups.push_back(GROUPS - 16 + g);
+    end
+    for (int b = 0; b < 12; b++) begin
+      groups.push_back(1 << b);
+      groups.push_back((GROUPS - 1) ^ (1 << b));
+    end
+    foreach (groups[k])
+      group_used[groups[k]] = 1'b1;
+    while (groups.size() < 256)
+      groups.push_back(pick_group());
+    /* verilator unroll_disable */
+    foreach (groups[k])
+      table_write(groups[k], 8'(random32()));
+
+    progress("read-back in random order");
+    shuffled = groups;
+    for (int k = shuffled.size() - 1; k > 0; k--) begin
+      position = random_range(0, k);
+      swap = shuffled[k];
+      shuffled[k] = shuffled[position];
+      shuffled[position] = swap;
+    end
+    /* verilator unroll_disable */
+    foreach (shuffled[k])
+      table_check(shuffled[k]);
+
+    progress("write and read back to back");
+    /* verilator unroll_disable */
+    for (int k = 0; k < 32; k++) begin
+      group = groups[random_range(0, groups.size() - 1)];
+      value = random32();
+      apb_xfer(addr_table(group, value[8]), 1'b1, value, read_data, error, cut);
+      if (error)
+        fail($sformatf("table write of group %0d ended with pslverr", group));
+      table_value[group] = value[7:0];
+      apb_xfer(addr_table(group, value[9]), 1'b0, 32'h0, read_data, error, cut);
+      if (error || read_data !== {4{value[7:0]}})
+        fail($sformatf("group %0d read right after its write gives %h (pslverr %0d), expected %h", group,
+                       read_data, error, {4{value[7:0]}}));
+      apb_idle();
+    end
+
+    progress("unmapped addresses");
+    unmapped.push_back(16'h0004);
+    unmapped.push_back(16'h00FC);
+    unmapped.push_back(16'h0120);
+    unmapped.push_back(16'h01FC);
+    unmapped.push_back(16'h0240);
+    unmapped.push_back(16'h02FC);
+    unmapped.push_back(16'h0300);
+    unmapped.push_back(16'h1000);
+    unmapped.push_back(16'h3FFC);
+    unmapped.push_back(16'hC000);
+    unmapped.push_back(16'hC000 + 16'(4 * groups[5]));
+    unmapped.push_back(16'hFFFC);
+    /* verilator unroll_disable */
+    foreach (unmapped[k]) begin
+      apb_read(unmapped[k], 1, read_data, error);
+      apb_write(unmapped[k], random32(), 1, error);
+    end
+    table_check(groups[5]);
+    check_counters("after unmapped writes");
+    reg_check(16'h0000, ID_VALUE, "ID");
+
+    progress("traffic while the groups are rewritten");
+    program_traffic_groups(16, 1'b1);
+    check_phase = 1'b1;
+    random_ports(30, 10);
+    traffic_on = 1'b1;
+    /* verilator unroll_disable */
+    for (int k = 0; k < 40; k++) begin
+      group = traffic_groups[random_range(0, traffic_groups.size() - 1)];
+      table_write(group, random_bitmap(1'b1));
+      table_check(group);
+    end
+    traffic_on = 1'b0;
+    wait_quiet(8000, "traffic with rewrites");
+
+    progress("final read-back of every group written");
+    /* verilator unroll_disable */
+    foreach (groups[k])
+      if (k % 2 == 0)
+        table_check(groups[k]);
+    /* verilator unroll_disable */
+    foreach (traffic_groups[k])
+      table_check(traffic_groups[k]);
+  endtask
+
+  // ------------------------------------------------------------------
+  // errors: single and double errors in payload and bitmap
+
+  task automatic arm(int slice, int setting);
+    reg_write(addr_inject(slice), 32'(setting));
+    wait_cycles(30);
+  endtask
+
+  // Arm every slice, then send one cell with the error and three clean ones
+  task automatic error_round(int setting, int group, string what);
+    bit double_error;
+    double_error = setting[2];
+    progress(what);
+    /* verilator unroll_disable */
+    for (int s = 0; s < PORTS; s++)
+      reg_write(addr_inject(s), 32'(setting));
+    reg_check(addr_inject(random_range(0, 7)), 32'h0, "ERR_INJECT");
+    wait_cycles(30);
+    /* verilator unroll_disable */
+    for (int p = 0; p < PORTS; p++) begin
+      void'(send_cell(p, group, 0, double_error));
+      /* verilator unroll_disable */
+      for (int k = 0; k < 3; k++)
+        void'(send_cell(p, group));
+      if (double_error)
+        exp_uncorr[p]++;
+      else
+        exp_corr[p]++;
+    end
+    wait_quiet(4000, what);
+    check_counters(what);
+  endtask
+
+  task automatic test_errors();
+    int group;
+    int held_group;
+    power_on_reset();
+    group = 12'h6B1;
+    held_group = 12'h6B2;
+    // Bit 0 of the bitmap is set, so a flipped, uncorrected bit 0 drops egress 0
+    table_write(group, 8'h5B);
+    table_write(held_group, 8'h04);
+    program_one_groups(12'h6C0);
+    check_phase = 1'b1;
+
+    error_round(1, group, "single payload errors");
+    error_round(3, group, "single bitmap errors");
+    error_round(5, group, "double payload errors");
+    error_round(7, group, "double bitmap errors");
+
+    progress("arming again replaces, writing 0 disarms");
+    reg_write(addr_inject(1), 32'd5);
+    reg_write(addr_inject(1), 32'd1);
+    reg_write(addr_inject(2), 32'd7);
+    reg_write(addr_inject(2), 32'd0);
+    reg_write(addr_inject(3), 32'd1);
+    reg_write(addr_inject(3), 32'd7);
+    wait_cycles(30);
+    /* verilator unroll_disable */
+    for (int p = 1; p <= 3; p++)
+      for (int k = 0; k < 3; k++)
+        void'(send_cell(p, group, 0, p == 3 && k == 0));
+    exp_corr[1]++;
+    exp_uncorr[3]++;
+    wait_quiet(2000, "rearm");
+    check_counters("rearm");
+
+    progress("counters clear on write");
+    /* verilator unroll_disable */
+    for (int s = 0; s < PORTS; s++) begin
+      if (s % 2 == 0) begin
+        reg_write(addr_corr(s), random32());
+        exp_corr[s] = 0;
+      end else begin
+        reg_write(addr_uncorr(s), random32());
+        exp_uncorr[s] = 0;
+      end
+    end
+    check_counters("after clearing");
+
+    progress("errors on a head held by unicast");
+    hold_fixed = 8'h04;
+    wait_slots(3);
+    arm(3, 1);
+    void'(send_cell(3, held_group));
+    wait_entered(200, "held head");
+    wait_slots(4);
+    arm(3, 3);
+    void'(send_cell(3, held_group));
+    exp_corr[3] += 2;
+    wait_slots(60);
+    check_counters("head and next cell held");
+    wait_slots(60);
+    check_counters("held for 120 slots");
+
+    progress("double error on a cell of a held egress leaves at once");
+    arm(4, 5);
+    void'(send_cell(4, held_group, 0, 1'b1));
+    exp_uncorr[4]++;
+    wait_entered(200, "double error on a held egress");
+    wait_slots(30);
+    if (up_held[4] != STORE_CELLS)
+      fail($sformatf("ingress 4 holds %0d credits: the cell with a double error did not leave", up_held[4]));
+    check_counters("double error on a held egress");
+    hold_fixed = 8'h00;
+    wait_quiet(2000, "release");
+    check_counters("after release");
+
+    progress("single errors armed while every ingress streams");
+    traffic_groups.delete();
+    traffic_groups.push_back(group);
+    for (int e = 0; e < PORTS; e++)
+      traffic_groups.push_back(one_group[e]);
+    random_ports(30, 10);
+    traffic_on = 1'b1;
+    /* verilator unroll_disable */
+    for (int s = 0; s < PORTS; s++) begin
+      reg_write(addr_inject(s), s % 2 == 0 ? 32'd1 : 32'd3);
+      exp_corr[s]++;
+      wait_slots(20);
+    end
+    traffic_on = 1'b0;
+    wait_quiet(4000, "errors under traffic");
+    check_counters("errors under traffic");
+
+    progress("double errors between cells of the other ingresses");
+    /* verilator unroll_disable */
+    for (int round = 0; round < PORTS; round++) begin
+      traffic_mask = ~(8'h01 << round);
+      traffic_on = 1'b1;
+      wait_slots(10);
+      arm(round, round % 2 == 0 ? 5 : 7);
+      void'(send_cell(round, one_group[(round + 3) % PORTS], 0, 1'b1));
+      void'(send_cell(round, one_group[(round + 3) % PORTS]));
+      exp_uncorr[round]++;
+      wait_slots(20);
+      traffic_on = 1'b0;
+      wait_delivered(4000, "double errors under traffic");
+    end
+    traffic_mask = 8'hFF;
+  endtask
+
+  // ------------------------------------------------------------------
+  // emptygroup: cells of an empty group leave with no copy
+
+  task automatic test_emptygroup();
+    int empty_a;
+    int empty_b;
+    int pulses;
+    power_on_reset();
+    empty_a = 12'h123;
+    empty_b = 12'h124;
+    group_used[empty_a] = 1'b1;
+    group_used[empty_b] = 1'b1;
+    table_write(12'h125, 8'h81);
+    group_used[12'h125] = 1'b1;
+    table_write(empty_a, 8'h00);
+    table_write(empty_b, 8'h00);
+    program_one_groups(12'h380);
+    for (int e = 0; e < PORTS; e++)
+      group_used[one_group[e]] = 1'b1;
+    check_phase = 1'b1;
+
+    progress("100 empty cells from each ingress, back to back");
+    /* verilator unroll_disable */
+    for (int p = 0; p < PORTS; p++)
+      for (int k = 0; k < 100; k++)
+        void'(send_cell(p, k % 2 == 0 ? empty_a : empty_b));
+    wait_quiet(4000, "empty cells");
+    if (copy_count != 0)
+      fail($sformatf("%0d copies of empty cells", copy_count));
+
+    progress("empty and full groups mixed");
+    program_traffic_groups(8, 1'b0);
+    traffic_groups.push_back(empty_a);
+    traffic_groups.push_back(empty_b);
+    traffic_groups.push_back(12'h125);
+    for (int k = 0; k < 8; k++)
+      traffic_groups.push_back(k % 2 == 0 ? empty_a : empty_b);
+    random_ports(30, 10);
+    traffic_on = 1'b1;
+    wait_slots(400);
+    traffic_on = 1'b0;
+    wait_quiet(8000, "mixed");
+
+    progress("empty cells behind a held head return no credit");
+    hold_fixed = 8'h10;
+    wait_slots(3);
+    void'(send_cell(3, one_group[4]));
+    /* verilator unroll_disable */
+    for (int k = 0; k < 10; k++)
+      void'(send_cell(3, empty_a));
+    wait_entered(400, "behind a held head");
+    pulses = up_pulses[3];
+    wait_slots(40);
+    if (up_pulses[3] != pulses || up_held[3] != STORE_CELLS - 11)
+      fail($sformatf("ingress 3 got %0d credits while its head was held", up_pulses[3] - pulses));
+    hold_fixed = 8'h00;
+    wait_quiet(2000, "release");
+  endtask
+
+  // ------------------------------------------------------------------
+  // storefull: all 64 cells queued behind a held or full egress
+
+  task automatic fill_store(string what);
+    int pulses [PORTS];
+    bit full;
+    int start;
+    start = cycle;
+    do begin
+      wait_slots(1);
+      full = 1'b1;
+      for (int p = 0; p < PORTS; p++)
+        if (up_held[p] != 0 || up_cell[p] >= 0)
+          full = 1'b0;
+      if (cycle - start > 8000) begin
+        fail($sformatf("%s: the stores did not fill", what));
+        finish_run();
+      end
+    end while (!full);
+    for (int p = 0; p < PORTS; p++)
+      pulses[p] = up_pulses[p];
+    wait_slots(100);
+    /* verilator unroll_disable */
+    for (int p = 0; p < PORTS; p++) begin
+      if (up_pulses[p] != pulses[p])
+        fail($sformatf("%s: ingress %0d got %0d credits with its store full", what, p, up_pulses[p] - pulses[p]));
+      if (up_held[p] != 0)
+        fail($sformatf("%s: ingress %0d holds %0d credits with its store full", what, p, up_held[p]));
+    end
+  endtask
+
+  task automatic test_storefull();
+    int group;
+    power_on_reset();
+    check_phase = 1'b1;
+
+    progress("egress 3 held by unicast, every cell needs it");
+    traffic_groups.delete();
+    /* verilator unroll_disable */
+    for (int k = 0; k < 6; k++) begin
+      group = pick_group();
+      table_write(group, 8'(random32()) | 8'h08);
+      traffic_groups.push_back(group);
+    end
+    hold_fixed = 8'h08;
+    wait_slots(3);
+    random_ports(10, 5);
+    traffic_on = 1'b1;
+    fill_store("held egress");
+    traffic_on = 1'b0;
+    for (int p = 0; p < PORTS; p++)
+      send_q[p].delete();
+    progress("egress 3 released");
+    hold_fixed = 8'h00;
+    wait_quiet(20000, "held egress");
+
+    progress("egress 5 full, its downstream returns no credit");
+    check_phase = 1'b0;
+    traffic_groups.delete();
+    /* verilator unroll_disable */
+    for (int k = 0; k < 6; k++) begin
+      group = pick_group();
+      table_write(group, 8'(random32()) | 8'h20);
+      traffic_groups.push_back(group);
+    end
+    ds_drain_pct[5] = 0;
+    traffic_on = 1'b1;
+    fill_store("full egress");
+    traffic_on = 1'b0;
+    for (int p = 0; p < PORTS; p++)
+      send_q[p].delete();
+    if (ds_received[5] != ds_given[5])
+      fail($sformatf("egress 5 used %0d of %0d credits while full", ds_received[5], ds_given[5]));
+    progress("downstream of egress 5 resumes");
+    ds_drain_pct[5] = 100;
+    wait_quiet(20000, "full egress");
+  endtask
+
+  // ------------------------------------------------------------------
+  // corereset: rst_n alone
+
+  // Start an APB access and assert rst_n during it; the delay counts from
+  // the start of its setup phase
+  task automatic cut_by_core_reset(logic [15:0] address, bit write, logic [31:0] data, int delay_ns,
+                                   int low_cycles, output bit error, output logic [31:0] read_data);
+    bit cut;
+    fork
+      apb_xfer(address, write, data, read_data, error, cut);
+      begin
+        wait (apb_phase != 0);
+        #(delay_ns);
+        core_reset_assert();
+        wait_cycles(low_cycles);
+        core_reset_release();
+      end
+    join
+    apb_idle();
+  endtask
+
+  task automatic test_corereset();
+    int word;
+    int group;
+    logic [7:0] old_value;
+    logic [7:0] new_value;
+    logic [31:0] read_data;
+    bit error;
+    int cut_count;
+    power_on_reset();
+    word = 12'h3A0;
+    /* verilator unroll_disable */
+    for (int g = word; g < word + 16; g++) begin
+      group_used[g] = 1'b1;
+      table_write(g, 8'(random32()));
+    end
+    group_used[12'h3F0] = 1'b1;
+    table_write(12'h3F0, 8'h01);
+    program_traffic_groups(12, 1'b1);
+    random_ports(30, 10);
+    traffic_on = 1'b1;
+
+    progress("a corrected error counted before the reset");
+    arm(2, 1);
+    wait_slots(150);
+    exp_corr[2] = 1;
+    check_counters("before reset");
+
+    progress("rst_n in mid-traffic, credits pulsed during reset");
+    ds_capacity[0] = 4;
+    ds_drain_pct[0] = 0;
+    up_wait_burst = 1'b1;
+    wait_slots(50);
+    core_reset_assert();
+    wait_cycles(random_range(8, 30));
+    core_reset_release();
+    wait_core_up(STORE_CELLS + 20);
+    /* verilator unroll_disable */
+    for (int p = 0; p < PORTS; p++)
+      if (up_pulses[p] != STORE_CELLS)
+        fail($sformatf("ingress %0d: %0d credits after reset with no cell sent, expected %0d", p, up_pulses[p],
+                       STORE_CELLS));
+    up_wait_burst = 1'b0;
+    /* verilator unroll_disable */
+    for (int k = 0; k < 3; k++)
+      void'(send_cell(1, 12'h3F0));
+    wait_slots(60);
+    if (ds_received[0] != 4)
+      fail($sformatf("egress 0 sent %0d beats on the 4 credits of its downstream", ds_received[0]));
+    ds_drain_pct[0] = 100;
+    ds_capacity[0] = 16;
+    check_counters("after reset");
+
+    // A reset of 30 cycles or more lasts over three pclk cycles, so the APB
+    // block sees it before the core can have taken the request
+    progress("rst_n in the setup phase of a table write and of a read");
+    /* verilator unroll_disable */
+    for (int k = 0; k < 3; k++) begin
+      group = word + random_range(0, 15);
+      old_value = table_value[group];
+      new_value = ~old_value;
+      cut_by_core_reset(addr_table(group, k[0]), 1'b1, {24'h0, new_value}, random_range(0, 4),
+                        random_range(30, 60), error, read_data);
+      if (!error)
+        fail("a table write cut by rst_n in its setup phase ended without pslverr");
+      wait_core_up(20);
+      wait_pclk(8);
+      word_check(group, old_value, new_value, 1'b0);
+      cut_by_core_reset(addr_table(group, k[1]), 1'b0, 32'h0, random_range(0, 4), random_range(30, 60), error,
+                        read_data);
+      if (!error)
+        fail("a table read cut by rst_n in its setup phase ended without pslverr");
+      wait_core_up(20);
+      wait_pclk(8);
+    end
+
+    progress("rst_n at a random point of a table write");
+    /* verilator unroll_disable */
+    for (int k = 0; k < 4; k++) begin
+      group = word + random_range(0, 15);
+      old_value = table_value[group];
+      new_value = old_value ^ 8'h5A;
+      cut_by_core_reset(addr_table(group, k[0]), 1'b1, {24'h0, new_value}, random_range(0, 60),
+                        random_range(4, 30), error, read_data);
+      wait_core_up(20);
+      wait_pclk(8);
+      word_check(group, old_value, new_value, !error);
+    end
+
+    progress("APB accesses while the core is in reset");
+    group = word + random_range(0, 15);
+    old_value = table_value[group];
+    core_reset_assert();
+    wait_pclk(6);
+    apb_write(addr_table(group, 1'b0), {24'h0, ~old_value}, 1, error);
+    apb_read(16'h0000, 1, read_data, error);
+    apb_read(addr_table(group, 1'b1), 1, read_data, error);
+    core_reset_release();
+    wait_core_up(20);
+    wait_pclk(8);
+    word_check(group, old_value, old_value, 1'b1);
+
+    progress("APB access in the first pclk cycle after rst_n rises");
+    /* verilator unroll_disable */
+    for (int k = 0; k < 4; k++) begin
+      group = word + random_range(0, 15);
+      old_value = table_value[group];
+      new_value = ~old_value;
+      core_reset_assert();
+      wait_cycles(random_range(20, 60));
+      core_reset_release();
+      if (k % 2 == 0) begin
+        apb_write(addr_table(group, 1'b0), {24'h0, new_value}, -1, error);
+        wait_core_up(20);
+        wait_pclk(8);
+        word_check(group, old_value, error ? old_value : new_value, 1'b1);
+      end else begin
+        apb_read(16'h0000, -1, read_data, error);
+        if (!error && read_data !== ID_VALUE)
+          fail($sformatf("ID reads %h in the first cycle after rst_n rises", read_data));
+        wait_core_up(20);
+      end
+    end
+
+    progress("APB access in the first pclk cycle after core_rst_n rises");
+    /* verilator unroll_disable */
+    for (int k = 0; k < 4; k++) begin
+      group = word + random_range(0, 15);
+      old_value = table_value[group];
+      new_value = ~old_value;
+      core_reset_assert();
+      wait_cycles(random_range(20, 60));
+      core_reset_release();
+      wait (core_rst_n === 1'b1);
+      if (k % 2 == 0) begin
+        apb_write(addr_table(group, 1'b1), {24'h0, new_value}, -1, error);
+        wait_core_up(20);
+        wait_pclk(8);
+        word_check(group, old_value, error ? old_value : new_value, 1'b1);
+      end else begin
+        apb_read(addr_table(group, 1'b0), -1, read_data, error);
+        if (!error && read_data !== {4{old_value}})
+          fail($sformatf("group %0d reads %h in the first cycle after core_rst_n rises", group, read_data));
+        wait_core_up(20);
+      end
+    end
+
+    progress("accesses after the reset are served");
+    wait_pclk(10);
+    reg_check(16'h0000, ID_VALUE, "ID");
+    group = word + random_range(0, 15);
+    table_write(group, ~table_value[group]);
+    table_check(group);
+
+    // When a short pulse cuts an access is not stated: one that ends before
+    // the request reaches the core may leave the access served
+    progress("resets too short for the APB block to see, during table writes");
+    cut_count = 0;
+    /* verilator unroll_disable */
+    for (int k = 0; k < 6; k++) begin
+      group = word + random_range(0, 15);
+      old_value = table_value[group];
+      new_value = ~old_value;
+      cut_by_core_reset(addr_table(group, 1'b0), 1'b1, {24'h0, new_value}, random_range(0, 40), 2, error,
+                        read_data);
+      cut_count += error;
+      wait_core_up(20);
+      wait_pclk(8);
+      word_check(group, old_value, new_value, !error);
+    end
+    progress($sformatf("%0d of 6 writes cut by a short pulse ended with pslverr", cut_count));
+    word_check(word, table_value[word], table_value[word], 1'b1, 1'b1);
+
+    wait_slots(100);
+  endtask
+
+  // ------------------------------------------------------------------
+  // apbreset: presetn alone
+
+  task automatic presetn_release_and_first(logic [15:0] address, bit write, logic [31:0] data,
+                                           output logic [31:0] read_data);
+    bit error;
+    bit cut;
+    @(posedge pclk);
+    #(random_range(5, 95) / 10.0);
+    presetn = 1'b1;
+    apb_abort = 1'b0;
+    apb_xfer(address, write, data, read_data, error, cut);
+    apb_idle();
+    if (error)
+      fail($sformatf("the APB access in the first cycle after presetn rises (%h) ended with pslverr", address));
+  endtask
+
+  task automatic test_apbreset();
+    int word;
+    int group;
+    int other;
+    logic [7:0] old_value;
+    logic [7:0] new_value;
+    logic [7:0] seen;
+    logic [31:0] read_data;
+    bit error;
+    bit cut;
+    bit completed;
+    power_on_reset();
+    word = 12'h7C0;
+    /* verilator unroll_disable */
+    for (int g = word; g < word + 16; g++) begin
+      group_used[g] = 1'b1;
+      table_write(g, 8'(random32()));
+    end
+    program_traffic_groups(12, 1'b1);
+    check_phase = 1'b1;
+    random_ports(30, 10);
+    traffic_on = 1'b1;
+    wait_slots(50);
+
+    /* verilator unroll_disable */
+    for (int round = 0; round < 6; round++) begin
+      progress($sformatf("round %0d: presetn with no access", round));
+      @(posedge pclk);
+      #(random_range(5, 95) / 10.0);
+      presetn = 1'b0;
+      wait_pclk(random_range(1, 6));
+      presetn_release_and_first(16'h0000, 1'b0, 32'h0, read_data);
+      if (read_data !== ID_VALUE)
+        fail($sformatf("ID reads %h in the first cycle after presetn rises", read_data));
+
+      progress($sformatf("round %0d: presetn cuts a table write", round));
+      group = word + random_range(0, 15);
+      old_value = table_value[group];
+      new_value = ~old_value;
+      fork
+        apb_xfer(addr_table(group, round[0]), 1'b1, {24'h0, new_value}, read_data, error, cut);
+        begin
+          wait (apb_phase != 0);
+          #(random_range(1, 60));
+          presetn = 1'b0;
+          apb_abort = 1'b1;
+          psel = 1'b0;
+          penable = 1'b0;
+        end
+      join
+      completed = !cut;
+      if (completed && error)
+        fail("a table write ended with pslverr before presetn fell");
+      wait_pclk(random_range(1, 5));
+      presetn_release_and_first(addr_table(group, 1'b0), 1'b0, 32'h0, read_data);
+      seen = read_data[7:0];
+      if (read_data !== {4{seen}})
+        fail($sformatf("group %0d differs between slices 0 to 3 after a cut write: %h", group, read_data));
+      if (seen != new_value && (completed || seen != old_value))
+        fail($sformatf("group %0d reads %02h after a write cut by presetn, expected %02h or %02h", group, seen,
+                       old_value, new_value));
+      table_value[group] = seen;
+      wait_pclk(20);
+      word_check(group, seen, seen, 1'b1);
+
+      progress($sformatf("round %0d: accesses while presetn is low", round));
+      group = word + random_range(0, 15);
+      other = word + (group - word + random_range(1, 15)) % 16;
+      old_value = table_value[group];
+      @(posedge pclk);
+      #1;
+      presetn = 1'b0;
+      wait_pclk(4);
+      apb_write(addr_table(group, 1'b1), {24'h0, ~old_value}, 1, error);
+      apb_read(16'h0000, 1, read_data, error);
+      apb_read(addr_table(other, 1'b0), 1, read_data, error);
+      wait_pclk(2);
+      new_value = 8'(random32());
+      presetn_release_and_first(addr_table(other, 1'b1), 1'b1, {24'h0, new_value}, read_data);
+      table_value[other] = new_value;
+      wait_pclk(4);
+      table_check(other);
+      // A write refused during presetn must not leave the slices disagreeing
+      word_check(group, old_value, ~old_value, 1'b0);
+
+      progress($sformatf("round %0d: presetn cuts a read", round));
+      group = word + random_range(0, 15);
+      fork
+        apb_xfer(addr_table(group, 1'b1), 1'b0, 32'h0, read_data, error, cut);
+        begin
+          wait (apb_phase != 0);
+          #(random_range(1, 40));
+          presetn = 1'b0;
+          apb_abort = 1'b1;
+          psel = 1'b0;
+          penable = 1'b0;
+        end
+      join
+      wait_pclk(random_range(1, 4));
+      presetn_release_and_first(addr_table(group, 1'b1), 1'b0, 32'h0, read_data);
+      if (read_data !== {4{table_value[group]}})
+        fail($sformatf("group %0d reads %h from slices 4 to 7 after a cut read, expected %02h in each", group,
+                       read_data, table_value[group]));
+    end
+
+    word_check(word, table_value[word], table_value[word], 1'b1, 1'b1);
+    wait_slots(50);
+  endtask
+
+  // ------------------------------------------------------------------
+
+  initial begin
+    int seed;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    void'($value$plusargs("test=%s", test_name));
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    for (int k = 0; k < test_name.len(); k++)
+      random_state = (random_state ^ 64'(test_name[k])) * 64'h0000_0100_0000_01B3;
+    random_state = random_state ^ (64'(seed) * 64'h9E37_79B9_7F4A_7C15);
+    if (random_state == 64'h0)
+      random_state = 64'h1;
+    uc_hold = 8'h00;
+    psel = 1'b0;
+    penable = 1'b0;
+    pwrite = 1'b0;
+    paddr = 16'h0;
+    pwdata = 32'h0;
+    ing_valid = '0;
+    ing_beat = '0;
+    ing_gid = '0;
+    egr_credit = '0;
+    for (int p = 0; p < PORTS; p++) begin
+      up_cell[p] = -1;
+      up_enable[p] = 1'b1;
+      up_held[p] = 0;
+      ds_capacity[p] = 16;
+      ds_drain_pct[p] = 100;
+    end
+    $display("mre_tb: run %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
+    case (test_name)
+      "workload":   test_workload();
+      "saturation": test_saturation();
+      "backtoback": test_backtoback();
+      "headwait":   test_headwait();
+      "unicast":    test_unicast();
+      "twoingress": test_twoingress();
+      "table":      test_table();
+      "errors":     test_errors();
+      "emptygroup": test_emptygroup();
+      "storefull":  test_storefull();
+      "corereset":  test_corereset();
+      "apbreset":   test_apbreset();
+      default:      fail($sformatf("no run named %s", test_name));
+    endcase
+    drain(test_name);
+    finish_run();
+  end
+
+endmodule
