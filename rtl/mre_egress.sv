@@ -25,9 +25,11 @@ module mre_egress
 
   logic [127:0]            station_q;
   logic                    station_valid_q;
-  // Each entry is written from its own gated clock
+  // Each entry is written from its own gated clock. The buffer is a packed
+  // vector, not an unpacked array, so that synthesis keeps it as flip-flops
+  // and does not infer a memory with one write port per entry.
   // verilator lint_off MULTIDRIVEN
-  logic [127:0]            buffer_q [EGRESS_DEPTH];
+  logic [EGRESS_DEPTH-1:0][127:0] buffer_q;
   // verilator lint_on MULTIDRIVEN
   logic [POINTER_BITS-1:0] write_pointer_q;
   logic [POINTER_BITS-1:0] read_pointer_q;
