@@ -19,6 +19,10 @@ SLICE_FLOORPLAN_SCRIPTS = $(addprefix flow/mre_slice/,config.mk floorplan.tcl pi
                           flow/common/scan_swap.tcl flow/common/check_layout.tcl
 SLICE_PLACE_SCRIPTS = flow/mre_slice/config.mk flow/mre_slice/stitch.tcl flow/common/scan_stitch.tcl \
                       flow/common/timing_report.tcl flow/common/check_layout.tcl scripts/check_floorplan.py
+SLICE_CTS_SCRIPTS = $(addprefix flow/mre_slice/,cts.mk cts_pre.tcl cts_post.tcl) constraints/mre_slice_flow.sdc \
+                    $(addprefix flow/common/,macro_clock_detach.tcl macro_clock_attach.tcl macro_clock_report.tcl)
+SLICE_ROUTE_SCRIPTS = flow/mre_slice/route.mk
+SLICE_STAGE_SCRIPTS = flow/common/stage_timing.tcl flow/common/check_layout.tcl flow/common/count_cells.py
 
 # Flow cells barred from repair: the platform's list, scan flops, flops
 # other than DFFHQNx1 in RVT, latches and clock gates
@@ -26,7 +30,8 @@ FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQNx1_ASAP7_75t_L DFFHQNx1
                 DFFHQNx2* DFFHQNx3* DFFHQx4* DFFL* DFFASRHQN* DHL* DLL*
 
 .PHONY: all synth-slice floorplan-slice place-slice timing-slice eqcheck-slice early-slice \
-        check-floorplan-slice test-check-floorplan test-check-layout clean-slice
+        check-floorplan-slice test-check-floorplan test-check-layout clean-slice \
+        cts-slice grt-slice route-slice final-slice views-slice picture-slice signoff-slice
 
 all: place-slice $(if $(wildcard flow/mre_top/rules.mk),place-top)
 
@@ -69,7 +74,117 @@ timing-slice:
 	$(call laypnr_report,$(SLICE_RESULTS)/3_place.odb,$(SLICE)/place/timing.rpt)
 
 clean-slice:
-	rm -rf $(SLICE)/synth $(SLICE)/floorplan $(SLICE)/place $(SLICE)/orfs $(SLICE)/eqcheck $(SLICE)/signoff_early $(SLICE)/cases
+	rm -rf $(SLICE)/synth $(SLICE)/floorplan $(SLICE)/place $(SLICE)/orfs $(SLICE)/eqcheck $(SLICE)/signoff_early $(SLICE)/cases \
+	  $(SLICE)/cts $(SLICE)/grt $(SLICE)/route $(SLICE)/final $(SLICE)/views $(SLICE)/pictures $(SLICE)/signoff
+
+# Save a stage: its database, timing of both modes at SS and FF, the layout
+# checks (which write the DEF), run times and cell counts
+define slice_stage
+	@cp $(SLICE_RESULTS)/$(1).odb $(2)/mre_slice.odb
+	$(call laypnr_timing,$(2)/mre_slice.odb,SS,$(3),$(2)/timing_func_ss.rpt,$(SLICE_SDC_func))
+	$(call laypnr_timing,$(2)/mre_slice.odb,FF,$(3),$(2)/timing_func_ff.rpt,$(SLICE_SDC_func))
+	$(call laypnr_timing,$(2)/mre_slice.odb,SS,$(3),$(2)/timing_shift_ss.rpt,$(SLICE_SDC_shift))
+	$(call laypnr_timing,$(2)/mre_slice.odb,FF,$(3),$(2)/timing_shift_ff.rpt,$(SLICE_SDC_shift))
+	@$(call laypnr_check,$(2)/mre_slice.odb,$(2),$(4))
+	@$(PYTHON) $(FLOW_HOME)/util/genElapsedTime.py -d $(SLICE_LOGS) > $(2)/elapsed.txt
+	@$(PYTHON) flow/common/count_cells.py $(2)/mre_slice.def --slvt-limit 25 | tee $(2)/counts.txt
+endef
+SLICE_SDC_func = constraints/mre_slice_func.sdc
+SLICE_SDC_shift = constraints/mre_slice_shift.sdc
+
+# Clock tree: SRAM clock pins off, tree, SRAM clocks back on the register
+# tree, constraints read again, repair of setup and hold at SS and FF
+cts-slice: $(SLICE)/cts/mre_slice.def
+
+$(SLICE)/cts/mre_slice.def: $(SLICE)/place/mre_slice.def $(SLICE_CTS_SCRIPTS) $(SLICE_STAGE_SCRIPTS)
+	@echo "== cts mre_slice"
+	@mkdir -p $(@D)
+	@$(SLICE_ORFS) do-cts > $(@D)/orfs.log 2>&1 || (tail -30 $(@D)/orfs.log; exit 1)
+	@grep '^macro_clock:' $(@D)/orfs.log | grep -v 'taken off'
+	$(call slice_stage,4_cts,$(@D),placement,cts)
+
+# Global route with repair at SS and FF. It stops where an edge is short
+# of tracks, so that detailed routing starts only from a routable global
+# route. Edges that only eat into the 25% reserve of a layer are reported.
+grt-slice: $(SLICE)/grt/mre_slice.def
+
+$(SLICE)/grt/mre_slice.def: $(SLICE)/cts/mre_slice.def $(SLICE_ROUTE_SCRIPTS) $(SLICE_STAGE_SCRIPTS)
+	@echo "== global route mre_slice"
+	@mkdir -p $(@D)
+	@$(SLICE_ORFS) do-5_1_grt > $(@D)/orfs.log 2>&1 || (tail -30 $(@D)/orfs.log; exit 1)
+	@grep -E 'GRT-9038|GRT-9010|GRT-9011|GRT-0018' $(@D)/orfs.log | tail -4
+	@if grep 'GRT-9038' $(@D)/orfs.log | tail -1 | grep -qv ' 0 edges short of tracks'; then \
+	  echo "global route: FAIL edges short of tracks"; exit 1; fi
+	@if grep 'GRT-9010' $(@D)/orfs.log | tail -1 | grep -qv 'all have free tracks'; then \
+	  echo "global route: FAIL overflow without free tracks"; exit 1; fi
+	$(call slice_stage,5_1_grt,$(@D),global_routing,grt)
+
+# Detailed route up to M5, antenna check, filler cells
+route-slice: $(SLICE)/route/mre_slice.def
+
+$(SLICE)/route/mre_slice.def: $(SLICE)/grt/mre_slice.def
+	@echo "== detailed route mre_slice"
+	@mkdir -p $(@D)
+	@$(SLICE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc > $(@D)/orfs.log 2>&1 || (tail -30 $(@D)/orfs.log; exit 1)
+	@grep -E 'DRT-0199|ANT-0002|Number of violations' $(@D)/orfs.log | tail -3
+	$(call slice_stage,5_route,$(@D),extraction,route)
+
+# Final database, extraction, GDS; sign-off reads the DEF and GDS from here
+final-slice: $(SLICE)/final/mre_slice.def
+
+$(SLICE)/final/mre_slice.def: $(SLICE)/route/mre_slice.def
+	@echo "== final mre_slice"
+	@mkdir -p $(@D)/check
+	@$(SLICE_ORFS) do-finish do-gds > $(@D)/orfs.log 2>&1 || (tail -30 $(@D)/orfs.log; exit 1)
+	@cp $(SLICE_RESULTS)/6_final.odb $(@D)/mre_slice.odb
+	@cp $(SLICE_RESULTS)/6_final.gds $(@D)/mre_slice.gds
+	@cp $(SLICE_RESULTS)/6_final.spef $(@D)/mre_slice.spef
+	@cp $(SLICE_RESULTS)/6_final.v $(@D)/mre_slice.v
+	$(call laypnr_timing,$(@D)/mre_slice.odb,SS,$(@D)/mre_slice.spef,$(@D)/timing_func_ss.rpt,$(SLICE_SDC_func))
+	$(call laypnr_timing,$(@D)/mre_slice.odb,FF,$(@D)/mre_slice.spef,$(@D)/timing_func_ff.rpt,$(SLICE_SDC_func))
+	$(call laypnr_timing,$(@D)/mre_slice.odb,SS,$(@D)/mre_slice.spef,$(@D)/timing_shift_ss.rpt,$(SLICE_SDC_shift))
+	$(call laypnr_timing,$(@D)/mre_slice.odb,FF,$(@D)/mre_slice.spef,$(@D)/timing_shift_ff.rpt,$(SLICE_SDC_shift))
+	@$(call laypnr_check,$(@D)/mre_slice.odb,$(@D)/check,final)
+	@$(PYTHON) $(FLOW_HOME)/util/genElapsedTime.py -d $(SLICE_LOGS) > $(@D)/elapsed.txt
+	@cp $(SLICE_RESULTS)/6_final.def $@
+	@$(PYTHON) flow/common/count_cells.py $@ --slvt-limit 25 | tee $(@D)/counts.txt
+
+# Abstract and one timing view per corner, each written in a session with
+# that corner alone, from the functional constraints without the driving
+# cells: write_timing_model would count the clock port's driver into every arc
+SLICE_VIEWS = $(SLICE)/views
+views-slice: $(SLICE_VIEWS)/mre_slice.lef
+
+$(SLICE_VIEWS)/mre_slice.lef: $(SLICE)/final/mre_slice.def flow/common/write_views.tcl $(SLICE_SDC_func)
+	@echo "== views mre_slice"
+	@mkdir -p $(@D)
+	@grep -v '^set_driving_cell' $(SLICE_SDC_func) > $(@D)/mre_slice_views.sdc
+	$(call laypnr_view,SS,$(@D)/mre_slice.lef)
+	$(call laypnr_view,TT)
+	$(call laypnr_view,FF)
+
+define laypnr_view
+	@TIMING_LIBS="$(call corner_libs,$(1))" LAYOUT=$(SLICE)/final/mre_slice.odb SPEF=$(SLICE)/final/mre_slice.spef \
+	VIEW_SDC=$(SLICE_VIEWS)/mre_slice_views.sdc CORNER=$(1) VIEW_LIB=$(SLICE_VIEWS)/mre_slice_$(1).lib VIEW_LEF=$(2) \
+	$(LAYPNR) -threads $(THREADS) -exit flow/common/write_views.tcl > $(SLICE_VIEWS)/mre_slice_$(1).log 2>&1 \
+	  || (tail -20 $(SLICE_VIEWS)/mre_slice_$(1).log; exit 1)
+	@grep '^write_views:' $(SLICE_VIEWS)/mre_slice_$(1).log
+endef
+
+# Picture of the routed slice
+picture-slice: $(SLICE)/pictures/mre_slice.png
+
+$(SLICE)/pictures/mre_slice.png: $(SLICE)/final/mre_slice.def flow/common/layout_picture.tcl
+	@mkdir -p $(@D)
+	@QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE=$@ PICTURE_RESOLUTION=0.1 \
+	PICTURE_LEFS="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(MACRO_LEFS)" \
+	$(OPENROAD) -no_init -exit flow/common/layout_picture.tcl > $(@D)/picture.log 2>&1 || (tail -20 $(@D)/picture.log; exit 1)
+	@grep '^layout_picture:' $(@D)/picture.log
+
+# Whole sign-off of the slice; it takes 20 minutes or more
+signoff-slice: $(SLICE)/final/mre_slice.def
+	@echo "== signoff mre_slice"
+	$(SIGNOFF) run signoff/mre_slice.toml -j $(THREADS) --out $(SLICE)/signoff
 
 # Equivalence of the synthesized netlist with the RTL
 eqcheck-slice: $(SLICE)/synth/mre_slice.v

@@ -2,6 +2,7 @@
 
 GATESYN ?= gatesyn
 LAYPNR ?= /usr/local/bin/laypnr
+OPENROAD ?= openroad
 EQCHECK ?= eqcheck
 SIGNOFF ?= signoff
 PYTHON ?= python3
@@ -45,6 +46,22 @@ define laypnr_report
 	  || (tail -20 $(2).log; exit 1)
 	@grep '^timing_report:' $(2).log
 endef
+
+# Standard cells of every threshold and the macros at one corner (SS, TT
+# or FF), as the platform lists them
+corner_libs = $(foreach vt,RVT LVT SLVT,$(foreach group,AO_$(vt)_$(1)_nldm_211120 INVBUF_$(vt)_$(1)_nldm_220122 \
+                OA_$(vt)_$(1)_nldm_211120 SIMPLE_$(vt)_$(1)_nldm_211120,$(LIB_DIR)/asap7sc7p5t_$(group).lib.gz) \
+                $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib) $(MACRO_LIBS)
+
+# Timing of a saved stage at one corner: layout, corner, parasitics
+# (placement, global_routing, extraction or a SPEF), report, constraints
+define laypnr_timing
+	@TIMING_LIBS="$(call corner_libs,$(2))" LAYOUT=$(1) CORNER=$(2) PARASITICS=$(3) REPORT=$(4) \
+	TIMING_SDC="$(5)" PLATFORM_DIR=$(PLATFORM_DIR) \
+	$(LAYPNR) -threads $(THREADS) -exit flow/common/stage_timing.tcl > $(4).log 2>&1 || (tail -20 $(4).log; exit 1)
+	@grep '^stage_timing:' $(4).log | tail -2
+endef
+
 # Layout checks as one shell command; an STA warning means that the
 # constraints name something that does not exist
 laypnr_check = TIMING_LIBS="$(TIMING_LIBS)" LAYOUT=$(1) TIMING_SDC=$(or $(4),constraints/mre_slice_func.sdc) \

@@ -46,3 +46,13 @@ export MAX_ROUTING_LAYER = M5
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(SLICE_FLOW)/stitch.tcl
 export PLACE_DENSITY = 0.62
 export COMMON_FLOW
+
+# Corners for repair: SS for setup and hold, FF for hold
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Settings of the later stages, kept apart so that a change there leaves
+# the placement standing
+include $(SLICE_FLOW)/cts.mk
+include $(SLICE_FLOW)/route.mk

@@ -1,0 +1,6 @@
+# Layout picture from a DEF
+
+foreach lef $::env(PICTURE_LEFS) { read_lef $lef }
+read_def $::env(PICTURE_DEF)
+save_image -resolution $::env(PICTURE_RESOLUTION) $::env(PICTURE)
+puts "layout_picture: $::env(PICTURE)"
