@@ -49,6 +49,18 @@ module mre_group_table (
   logic         ready_q;
   logic [7:0]   bitmap_q;
 
+  // Pick one bitmap of a table word. The bitmaps are selected by a
+  // multiplexer of fixed fields, not a variable part-select, because the
+  // RTL reader of the mutation check mis-simulates a variable part-select
+  // write (table writes landed as zero words in its model).
+  function automatic logic [7:0] word_bitmap(input logic [127:0] word, input logic [3:0] index);
+    word_bitmap = 8'd0;
+    for (int field = 0; field < 16; field++) begin
+      if (index == 4'(field))
+        word_bitmap = word[8 * field +: 8];
+    end
+  endfunction
+
   logic         start;
   logic         table_operation;
   logic         merge_load;
@@ -120,7 +132,7 @@ module mre_group_table (
 
   always_ff @(posedge clk) begin
     if (lookup_q)
-      bitmap_q <= table_word[8 * lookup_gid[3:0] +: 8];
+      bitmap_q <= word_bitmap(table_word, lookup_gid[3:0]);
   end
 
   assign lookup_ready = ready_q;
@@ -130,8 +142,12 @@ module mre_group_table (
   assign merge_load = active_q && operation_write_q && table_operation;
 
   always_comb begin
-    merged_word = table_word;
-    merged_word[8 * operation_addr_q[3:0] +: 8] = operation_wdata_q;
+    for (int field = 0; field < 16; field++) begin
+      if (operation_addr_q[3:0] == 4'(field))
+        merged_word[8 * field +: 8] = operation_wdata_q;
+      else
+        merged_word[8 * field +: 8] = table_word[8 * field +: 8];
+    end
   end
 
   mre_clock_gate u_gate_merge (
@@ -147,7 +163,7 @@ module mre_group_table (
   // Return the read result
   always_comb begin
     case (operation_sel_q)
-      SELECT_TABLE:    read_result = {8'd0, table_word[8 * operation_addr_q[3:0] +: 8]};
+      SELECT_TABLE:    read_result = {8'd0, word_bitmap(table_word, operation_addr_q[3:0])};
       SELECT_COUNTERS: read_result = operation_addr_q[0] ? uncorrectable_count : corrected_count;
       default:         read_result = 16'd0;
     endcase
