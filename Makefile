@@ -29,7 +29,7 @@ SLICE_STAGE_SCRIPTS = flow/common/stage_timing.tcl flow/common/check_layout.tcl 
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQNx1_ASAP7_75t_L DFFHQNx1_ASAP7_75t_SL \
                 DFFHQNx2* DFFHQNx3* DFFHQx4* DFFL* DFFASRHQN* DHL* DLL*
 
-.PHONY: all synth-slice floorplan-slice place-slice timing-slice eqcheck-slice early-slice \
+.PHONY: all synth-slice floorplan-slice place-slice timing-slice equiv-slice early-slice \
         check-floorplan-slice test-check-floorplan test-check-layout clean-slice \
         cts-slice grt-slice route-slice final-slice views-slice picture-slice signoff-slice
 
@@ -41,7 +41,7 @@ synth-slice: $(SLICE)/synth/mre_slice.v
 $(SLICE)/synth/mre_slice.v: $(SLICE_RTL) constraints/mre_slice_func.sdc tools/synth.tcl tools/tools.mk
 	@echo "== synth mre_slice"
 	@mkdir -p $(@D)
-	$(call gatesyn_run,mre_slice,$(@D),$(SLICE_RTL),constraints/mre_slice_func.sdc)
+	$(call synth_run,mre_slice,$(@D),$(SLICE_RTL),constraints/mre_slice_func.sdc)
 	@$(PYTHON) flow/common/count_cells.py $@ | tee $(@D)/counts.txt
 
 # Floorplan: outline, pins, scan swap, macros, taps, power grid
@@ -53,7 +53,7 @@ $(SLICE)/floorplan/mre_slice.def: $(SLICE)/synth/mre_slice.v $(SLICE_FLOORPLAN_S
 	@cp $(SLICE)/synth/mre_slice.v $(SLICE_RESULTS)/1_2_yosys.v
 	@cp constraints/mre_slice_func.sdc $(SLICE_RESULTS)/1_2_yosys.sdc
 	@$(SLICE_ORFS) do-1_synth do-floorplan > $(@D)/orfs.log 2>&1 || (tail -30 $(@D)/orfs.log; exit 1)
-	@$(call laypnr_check,$(SLICE_RESULTS)/2_floorplan.odb,$(@D),floorplan)
+	@$(call layout_check,$(SLICE_RESULTS)/2_floorplan.odb,$(@D),floorplan)
 
 # Placement: first global placement, scan stitch, timing-driven global
 # placement, repair of slews and loads, detailed placement
@@ -63,29 +63,29 @@ $(SLICE)/place/mre_slice.def: $(SLICE)/floorplan/mre_slice.def $(SLICE_PLACE_SCR
 	@echo "== place mre_slice"
 	@mkdir -p $(@D)
 	@$(SLICE_ORFS) do-place > $(@D)/orfs.log 2>&1 || (tail -30 $(@D)/orfs.log; exit 1)
-	$(call laypnr_report,$(SLICE_RESULTS)/3_3_place_gp.odb,$(@D)/timing_gp.rpt)
-	$(call laypnr_report,$(SLICE_RESULTS)/3_place.odb,$(@D)/timing.rpt)
-	@$(call laypnr_check,$(SLICE_RESULTS)/3_place.odb,$(@D),place)
+	$(call layout_report,$(SLICE_RESULTS)/3_3_place_gp.odb,$(@D)/timing_gp.rpt)
+	$(call layout_report,$(SLICE_RESULTS)/3_place.odb,$(@D)/timing.rpt)
+	@$(call layout_check,$(SLICE_RESULTS)/3_place.odb,$(@D),place)
 	@$(PYTHON) $(FLOW_HOME)/util/genElapsedTime.py -d $(SLICE_LOGS) > $(@D)/elapsed.txt
 	@$(PYTHON) flow/common/count_cells.py $@ --slvt-limit 25 | tee $(@D)/counts.txt
 	$(PYTHON) scripts/check_floorplan.py --def $@ --config flow/mre_slice/config.mk
 
 timing-slice:
-	$(call laypnr_report,$(SLICE_RESULTS)/3_place.odb,$(SLICE)/place/timing.rpt)
+	$(call layout_report,$(SLICE_RESULTS)/3_place.odb,$(SLICE)/place/timing.rpt)
 
 clean-slice:
-	rm -rf $(SLICE)/synth $(SLICE)/floorplan $(SLICE)/place $(SLICE)/orfs $(SLICE)/eqcheck $(SLICE)/signoff_early $(SLICE)/cases \
+	rm -rf $(SLICE)/synth $(SLICE)/floorplan $(SLICE)/place $(SLICE)/orfs $(SLICE)/equivalence $(SLICE)/signoff_early $(SLICE)/cases \
 	  $(SLICE)/cts $(SLICE)/grt $(SLICE)/route $(SLICE)/final $(SLICE)/views $(SLICE)/pictures $(SLICE)/signoff
 
 # Save a stage: its database, timing of both modes at SS and FF, the layout
 # checks (which write the DEF), run times and cell counts
 define slice_stage
 	@cp $(SLICE_RESULTS)/$(1).odb $(2)/mre_slice.odb
-	$(call laypnr_timing,$(2)/mre_slice.odb,SS,$(3),$(2)/timing_func_ss.rpt,$(SLICE_SDC_func))
-	$(call laypnr_timing,$(2)/mre_slice.odb,FF,$(3),$(2)/timing_func_ff.rpt,$(SLICE_SDC_func))
-	$(call laypnr_timing,$(2)/mre_slice.odb,SS,$(3),$(2)/timing_shift_ss.rpt,$(SLICE_SDC_shift))
-	$(call laypnr_timing,$(2)/mre_slice.odb,FF,$(3),$(2)/timing_shift_ff.rpt,$(SLICE_SDC_shift))
-	@$(call laypnr_check,$(2)/mre_slice.odb,$(2),$(4))
+	$(call layout_timing,$(2)/mre_slice.odb,SS,$(3),$(2)/timing_func_ss.rpt,$(SLICE_SDC_func))
+	$(call layout_timing,$(2)/mre_slice.odb,FF,$(3),$(2)/timing_func_ff.rpt,$(SLICE_SDC_func))
+	$(call layout_timing,$(2)/mre_slice.odb,SS,$(3),$(2)/timing_shift_ss.rpt,$(SLICE_SDC_shift))
+	$(call layout_timing,$(2)/mre_slice.odb,FF,$(3),$(2)/timing_shift_ff.rpt,$(SLICE_SDC_shift))
+	@$(call layout_check,$(2)/mre_slice.odb,$(2),$(4))
 	@$(PYTHON) $(FLOW_HOME)/util/genElapsedTime.py -d $(SLICE_LOGS) > $(2)/elapsed.txt
 	@$(PYTHON) flow/common/count_cells.py $(2)/mre_slice.def --slvt-limit 25 | tee $(2)/counts.txt
 endef
@@ -140,11 +140,11 @@ $(SLICE)/final/mre_slice.def: $(SLICE)/route/mre_slice.def
 	@cp $(SLICE_RESULTS)/6_final.gds $(@D)/mre_slice.gds
 	@cp $(SLICE_RESULTS)/6_final.spef $(@D)/mre_slice.spef
 	@cp $(SLICE_RESULTS)/6_final.v $(@D)/mre_slice.v
-	$(call laypnr_timing,$(@D)/mre_slice.odb,SS,$(@D)/mre_slice.spef,$(@D)/timing_func_ss.rpt,$(SLICE_SDC_func))
-	$(call laypnr_timing,$(@D)/mre_slice.odb,FF,$(@D)/mre_slice.spef,$(@D)/timing_func_ff.rpt,$(SLICE_SDC_func))
-	$(call laypnr_timing,$(@D)/mre_slice.odb,SS,$(@D)/mre_slice.spef,$(@D)/timing_shift_ss.rpt,$(SLICE_SDC_shift))
-	$(call laypnr_timing,$(@D)/mre_slice.odb,FF,$(@D)/mre_slice.spef,$(@D)/timing_shift_ff.rpt,$(SLICE_SDC_shift))
-	@$(call laypnr_check,$(@D)/mre_slice.odb,$(@D)/check,final)
+	$(call layout_timing,$(@D)/mre_slice.odb,SS,$(@D)/mre_slice.spef,$(@D)/timing_func_ss.rpt,$(SLICE_SDC_func))
+	$(call layout_timing,$(@D)/mre_slice.odb,FF,$(@D)/mre_slice.spef,$(@D)/timing_func_ff.rpt,$(SLICE_SDC_func))
+	$(call layout_timing,$(@D)/mre_slice.odb,SS,$(@D)/mre_slice.spef,$(@D)/timing_shift_ss.rpt,$(SLICE_SDC_shift))
+	$(call layout_timing,$(@D)/mre_slice.odb,FF,$(@D)/mre_slice.spef,$(@D)/timing_shift_ff.rpt,$(SLICE_SDC_shift))
+	@$(call layout_check,$(@D)/mre_slice.odb,$(@D)/check,final)
 	@$(PYTHON) $(FLOW_HOME)/util/genElapsedTime.py -d $(SLICE_LOGS) > $(@D)/elapsed.txt
 	@cp $(SLICE_RESULTS)/6_final.def $@
 	@$(PYTHON) flow/common/count_cells.py $@ --slvt-limit 25 | tee $(@D)/counts.txt
@@ -159,14 +159,14 @@ $(SLICE_VIEWS)/mre_slice.lef: $(SLICE)/final/mre_slice.def flow/common/write_vie
 	@echo "== views mre_slice"
 	@mkdir -p $(@D)
 	@grep -v '^set_driving_cell' $(SLICE_SDC_func) > $(@D)/mre_slice_views.sdc
-	$(call laypnr_view,SS,$(@D)/mre_slice.lef)
-	$(call laypnr_view,TT)
-	$(call laypnr_view,FF)
+	$(call layout_view,SS,$(@D)/mre_slice.lef)
+	$(call layout_view,TT)
+	$(call layout_view,FF)
 
-define laypnr_view
+define layout_view
 	@TIMING_LIBS="$(call corner_libs,$(1))" LAYOUT=$(SLICE)/final/mre_slice.odb SPEF=$(SLICE)/final/mre_slice.spef \
 	VIEW_SDC=$(SLICE_VIEWS)/mre_slice_views.sdc CORNER=$(1) VIEW_LIB=$(SLICE_VIEWS)/mre_slice_$(1).lib VIEW_LEF=$(2) \
-	$(LAYPNR) -threads $(THREADS) -exit flow/common/write_views.tcl > $(SLICE_VIEWS)/mre_slice_$(1).log 2>&1 \
+	$(LAYOUT_TOOL) -threads $(THREADS) -exit flow/common/write_views.tcl > $(SLICE_VIEWS)/mre_slice_$(1).log 2>&1 \
 	  || (tail -20 $(SLICE_VIEWS)/mre_slice_$(1).log; exit 1)
 	@grep '^write_views:' $(SLICE_VIEWS)/mre_slice_$(1).log
 endef
@@ -187,9 +187,9 @@ signoff-slice: $(SLICE)/final/mre_slice.def
 	$(SIGNOFF) run signoff/mre_slice.toml -j $(THREADS) --out $(SLICE)/signoff
 
 # Equivalence of the synthesized netlist with the RTL
-eqcheck-slice: $(SLICE)/synth/mre_slice.v
-	@echo "== eqcheck mre_slice"
-	$(call eqcheck_run,mre_slice,$(SLICE)/eqcheck,$(SLICE)/synth/mre_slice.v,$(SLICE)/synth/stages,$(SLICE_RTL))
+equiv-slice: $(SLICE)/synth/mre_slice.v
+	@echo "== equivalence mre_slice"
+	$(call equiv_run,mre_slice,$(SLICE)/equivalence,$(SLICE)/synth/mre_slice.v,$(SLICE)/synth/stages,$(SLICE_RTL))
 
 # Sign-off of constraints and taps on the placed slice
 early-slice: $(SLICE)/place/mre_slice.def
@@ -233,11 +233,11 @@ test-check-layout: $(SLICE)/place/mre_slice.def
 
 define broken_layout
 	LAYOUT=$(SLICE_RESULTS)/3_place.odb FAULTY=$(SLICE)/cases/$(1).odb \
-	  $(LAYPNR) -exit $(LAYOUT_CASES)/$(1).tcl > $(SLICE)/cases/$(1).log 2>&1 || (tail $(SLICE)/cases/$(1).log; exit 1)
+	  $(LAYOUT_TOOL) -exit $(LAYOUT_CASES)/$(1).tcl > $(SLICE)/cases/$(1).log 2>&1 || (tail $(SLICE)/cases/$(1).log; exit 1)
 endef
 
 define expect_check_failure
-	if ($(call laypnr_check,$(1),$(SLICE)/cases,place,$(2))) > $(SLICE)/cases/case.log 2>&1; then \
+	if ($(call layout_check,$(1),$(SLICE)/cases,place,$(2))) > $(SLICE)/cases/case.log 2>&1; then \
 	  echo "test-check-layout: $(1) $(2) passed, but must fail"; exit 1; fi; \
 	if ! grep -q '$(3)' $(SLICE)/cases/case.log; then \
 	  cat $(SLICE)/cases/case.log; echo "test-check-layout: no '$(3)'"; exit 1; fi; \
@@ -246,3 +246,19 @@ endef
 
 # Top level, from its own rules
 -include flow/mre_top/rules.mk
+
+# Sign-off of the top's constraints on its synthesized netlist, with the
+# views of the placed slice
+.PHONY: early-top ci
+early-top: $(TOP)/synth/mre_top.v
+	@echo "== signoff --early mre_top"
+	$(SIGNOFF) run signoff/mre_top.toml -j $(THREADS) --early $< --out $(TOP)/signoff_early \
+	  -D slice_lef=$(TOP_SLICE)/mre_slice.lef -D slice_lib_slow=$(TOP_SLICE)/mre_slice_ss.lib \
+	  -D slice_lib_typical=$(TOP_SLICE)/mre_slice_tt.lib -D slice_lib_fast=$(TOP_SLICE)/mre_slice_ff.lib
+
+# The tests that CI runs
+ci:
+	tests/run_ci.sh
+
+# The project's own checks of the layout and netlists
+-include scripts/checks.mk

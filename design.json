@@ -24,14 +24,34 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.176, "target_ns": 1.176},
-    {"port": "pclk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk",
+      "period_ns": 1.176,
+      "target_ns": 1.176
+    },
+    {
+      "port": "pclk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "mre_tb",
-    "files": ["tb/mre_tb.sv"],
+    "files": [
+      "tb/mre_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
@@ -52,9 +72,27 @@
   },
   "spec": "doc/plan.rst",
   "model": "model/mre_model.py",
-  "macros": ["fakeram7_64x256", "fakeram7_64x28", "fakeram_256x128"],
+  "macros": [
+    "fakeram7_64x256",
+    "fakeram7_64x28",
+    "fakeram_256x128",
+    "mre_slice"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/mre_top/config.mk", "sdc": ["constraints/mre_top_func.sdc"]},
-  "goal": {"figure": "bench_egress_fill_pct", "claimed": null},
-  "lineage": {"kind": "own", "documents": ["Scheduling Multicast Traffic in Internally Buffered Crossbar Switches (Mhamdi and Hamdi), section III.C"]}
+  "flow": {
+    "config": "flow/mre_top/config.mk",
+    "sdc": [
+      "constraints/mre_top_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_egress_fill_pct",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Scheduling Multicast Traffic in Internally Buffered Crossbar Switches (Mhamdi and Hamdi), section III.C"
+    ]
+  }
 }

@@ -2,6 +2,14 @@
 include = "signoff/mre_top.limits.toml"
 design = "design.json"
 
+# Slice views; an early run points them at the placed slice's views
+[vars]
+slice_lef = "build/mre_slice/views/mre_slice.lef"
+slice_gds = "build/mre_slice/final/mre_slice.gds"
+slice_lib_slow = "build/mre_slice/views/mre_slice_SS.lib"
+slice_lib_typical = "build/mre_slice/views/mre_slice_TT.lib"
+slice_lib_fast = "build/mre_slice/views/mre_slice_FF.lib"
+
 [files]
 synth = "build/mre_top/synth/mre_top.v"
 def = "build/mre_top/final/mre_top.def"
@@ -27,6 +35,13 @@ model = ["tb/macros/fakeram7_64x28.sv"]
 [[macro]]
 name = "fakeram_256x128"
 model = ["tb/macros/fakeram_256x128.sv"]
+
+# The hardened port slice
+[[macro]]
+name = "mre_slice"
+lef = "$slice_lef"
+gds = "$slice_gds"
+lib = { slow = "$slice_lib_slow", typical = "$slice_lib_typical", fast = "$slice_lib_fast" }
 
 # Scan chains are stitched after placement
 [[inserted]]

@@ -1,9 +1,9 @@
 # Tool commands and libraries
 
-GATESYN ?= gatesyn
-LAYPNR ?= /usr/local/bin/laypnr
+SYNTH_TOOL ?= gatesyn
+LAYOUT_TOOL ?= /usr/local/bin/laypnr
 OPENROAD ?= openroad
-EQCHECK ?= eqcheck
+EQUIV_TOOL ?= eqcheck
 SIGNOFF ?= signoff
 PYTHON ?= python3
 THREADS ?= 6
@@ -28,21 +28,21 @@ SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_SL \
                  SDF* DHL* DLL* ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8* ICGx1_ASAP7_75t_L
 
 # gatesyn, from the Tcl script
-define gatesyn_run
+define synth_run
 	@DESIGN=$(1) SYNTH_DIR=$(2) THREADS=$(THREADS) SYNTH_FILES="$(3)" SYNTH_SDC=$(4) \
 	SYNTH_LIBS="$(SYNTH_LIBS)" MACRO_LIBS="$(MACRO_LIBS)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
-	$(GATESYN) tools/synth.tcl > $(2)/synth.log 2>&1 || (tail -30 $(2)/synth.log; exit 1)
+	$(SYNTH_TOOL) tools/synth.tcl > $(2)/synth.log 2>&1 || (tail -30 $(2)/synth.log; exit 1)
 endef
 
 # OpenROAD-flow-scripts on laypnr, one stage at a time
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-       OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS)
+       OPENROAD_EXE=$(LAYOUT_TOOL) NUM_CORES=$(THREADS)
 
 # laypnr reports and checks on a saved database
 TIMING_LIBS = $(foreach vt,RVT LVT SLVT,$(call ss_libs,$(vt))) $(MACRO_LIBS)
-define laypnr_report
+define layout_report
 	@TIMING_LIBS="$(TIMING_LIBS)" LAYOUT=$(1) TIMING_SDC=$(or $(3),constraints/mre_slice_func.sdc) REPORT=$(2) \
-	PLATFORM_DIR=$(PLATFORM_DIR) $(LAYPNR) -threads $(THREADS) -exit flow/common/timing_report.tcl > $(2).log 2>&1 \
+	PLATFORM_DIR=$(PLATFORM_DIR) $(LAYOUT_TOOL) -threads $(THREADS) -exit flow/common/timing_report.tcl > $(2).log 2>&1 \
 	  || (tail -20 $(2).log; exit 1)
 	@grep '^timing_report:' $(2).log
 endef
@@ -55,18 +55,18 @@ corner_libs = $(foreach vt,RVT LVT SLVT,$(foreach group,AO_$(vt)_$(1)_nldm_21112
 
 # Timing of a saved stage at one corner: layout, corner, parasitics
 # (placement, global_routing, extraction or a SPEF), report, constraints
-define laypnr_timing
+define layout_timing
 	@TIMING_LIBS="$(call corner_libs,$(2))" LAYOUT=$(1) CORNER=$(2) PARASITICS=$(3) REPORT=$(4) \
 	TIMING_SDC="$(5)" PLATFORM_DIR=$(PLATFORM_DIR) \
-	$(LAYPNR) -threads $(THREADS) -exit flow/common/stage_timing.tcl > $(4).log 2>&1 || (tail -20 $(4).log; exit 1)
+	$(LAYOUT_TOOL) -threads $(THREADS) -exit flow/common/stage_timing.tcl > $(4).log 2>&1 || (tail -20 $(4).log; exit 1)
 	@grep '^stage_timing:' $(4).log | tail -2
 endef
 
 # Layout checks as one shell command; an STA warning means that the
 # constraints name something that does not exist
-laypnr_check = TIMING_LIBS="$(TIMING_LIBS)" LAYOUT=$(1) TIMING_SDC=$(or $(4),constraints/mre_slice_func.sdc) \
+layout_check = TIMING_LIBS="$(TIMING_LIBS)" LAYOUT=$(1) TIMING_SDC=$(or $(4),constraints/mre_slice_func.sdc) \
 	CHECK_DIR=$(2) STAGE=$(3) DESIGN=$(or $(5),mre_slice) \
-	$(LAYPNR) -threads $(THREADS) -exit flow/common/check_layout.tcl > $(2)/check.log 2>&1; status=$$?; \
+	$(LAYOUT_TOOL) -threads $(THREADS) -exit flow/common/check_layout.tcl > $(2)/check.log 2>&1; status=$$?; \
 	grep '^check_layout:' $(2)/check.log; \
 	if grep -E 'STA-[0-9]+' $(2)/check.log; then echo "check_layout: FAIL the constraints name what does not exist"; status=1; fi; \
 	test $$status -eq 0
@@ -74,14 +74,14 @@ laypnr_check = TIMING_LIBS="$(TIMING_LIBS)" LAYOUT=$(1) TIMING_SDC=$(or $(4),con
 # eqcheck of a synthesized netlist against its RTL. eqcheck refuses paths
 # through the build link and inputs in its own folder, so it runs in the
 # real folder with the inputs one level below.
-define eqcheck_run
+define equiv_run
 	@rm -rf $(2) && mkdir -p $(2)/in
 	@cp $(3) $(2)/in/net.v && cp -r $(4) $(2)/in/stages
-	@$(GATESYN) ref --top $(1) $(foreach lib,$(SYNTH_LIBS) $(MACRO_LIBS),--lib $(lib)) --ignore-assertions \
+	@$(SYNTH_TOOL) ref --top $(1) $(foreach lib,$(SYNTH_LIBS) $(MACRO_LIBS),--lib $(lib)) --ignore-assertions \
 	  -o $(2)/in/ref.v --findings $(2)/findings.txt $(5) > $(2)/ref.log 2>&1 || (tail -20 $(2)/ref.log; exit 1)
 	@sed -e 's|@TOP@|$(1)|' -e 's|@THREADS@|$(THREADS)|' \
 	  -e "s|@LIBS@|$(subst $(eval) ,$(comma) ,$(foreach lib,$(SYNTH_LIBS) $(MACRO_LIBS),'$(lib)'))|" tools/eqcheck/synth.yaml > $(2)/job.yaml
-	@cd $$(realpath $(2)) && $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; tail -5 run.log; \
+	@cd $$(realpath $(2)) && $(EQUIV_TOOL) --config job.yaml > run.log 2>&1; status=$$?; tail -5 run.log; \
 	  echo "eqcheck: $(1) exit $$status"; exit $$status
 endef
 comma := ,

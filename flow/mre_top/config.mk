@@ -9,7 +9,7 @@ export DESIGN_NICKNAME = mre_top
 export PLATFORM = asap7
 export WORK_HOME = $(TOP_BUILD)/orfs
 
-# Netlist from gatesyn, with each slice a black box of its placed views
+# Netlist from synthesis, with each slice a black box of its placed views
 export SYNTH_NETLIST_FILES = $(TOP_BUILD)/synth/mre_top.v
 export SDC_FILE = $(TOP_ROOT)/constraints/mre_top_func.sdc
 export TOP_SDC_FILE = $(SDC_FILE)

@@ -18,7 +18,7 @@ TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQNx1_ASAP7_75t_L DFFHQNx1_
                DFFHQNx2* DFFHQNx3* DFFHQx4* DFFL* DFFASRHQN* DHL* DLL*
 
 TOP_ORFS = $(TOP_PIN) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-           OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(TOP_THREADS) \
+           OPENROAD_EXE=$(LAYOUT_TOOL) NUM_CORES=$(TOP_THREADS) \
            DESIGN_CONFIG=$(TOP_FLOW)/config.mk TOP_BUILD=$(CURDIR)/$(TOP) \
            DONT_USE_CELLS="$(TOP_DONT_USE)"
 
@@ -56,11 +56,19 @@ slice-views-top: $(TOP_SLICE)/mre_slice.lef
 $(TOP_SLICE)/mre_slice.lef: $(SLICE_VIEW_DB) $(SLICE_VIEW_CONSTRAINTS) $(TOP_SLICE)/source.txt flow/mre_top/slice_views.tcl
 	@echo "== slice views for mre_top ($(SLICE_VIEW_SOURCE))"
 	grep -v '^ *set_driving_cell' $(SLICE_VIEW_CONSTRAINTS) > $(@D)/mre_slice_views.sdc
-	PLATFORM_DIR=$(PLATFORM_DIR) VIEW_DIR=$(@D) SLICE_DB=$(SLICE_VIEW_DB) VIEW_SDC=$(@D)/mre_slice_views.sdc \
-	VIEW_LEFS="$(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+	$(call top_slice_view,FF)
+	$(call top_slice_view,TT)
+	$(call top_slice_view,SS)
+
+# One corner's view, in a session of its own
+define top_slice_view
+	PLATFORM_DIR=$(PLATFORM_DIR) VIEW_DIR=$(TOP_SLICE) SLICE_DB=$(SLICE_VIEW_DB) VIEW_SDC=$(TOP_SLICE)/mre_slice_views.sdc \
+	VIEW_CORNER=$(1) VIEW_LEFS="$(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
 	           $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(MACRO_LEFS)" \
-	VIEW_LIBS="$(SYNTH_LIBS) $(MACRO_LIBS)" \
-	$(TOP_PIN) $(LAYPNR) -exit flow/mre_top/slice_views.tcl > $(@D)/views.log 2>&1 || (tail -30 $(@D)/views.log; exit 1)
+	VIEW_LIBS="$(call corner_libs,$(1))" \
+	$(TOP_PIN) $(LAYOUT_TOOL) -exit flow/mre_top/slice_views.tcl > $(TOP_SLICE)/views_$(1).log 2>&1 \
+	  || (tail -30 $(TOP_SLICE)/views_$(1).log; exit 1)
+endef
 
 # Note the views' source, so that a change of source makes them again
 $(TOP_SLICE)/source.txt: FORCE
@@ -73,7 +81,7 @@ $(TOP_STUB)/mre_slice_stub.odb $(TOP_STUB)/mre_slice_stub.sdc &: flow/mre_top/sl
 	@echo "== provisional slice of the planned outline"
 	@mkdir -p $(TOP_STUB)
 	PLATFORM_DIR=$(PLATFORM_DIR) STUB_DIR=$(TOP_STUB) SLICE_WIDTH=116 SLICE_HEIGHT=132 \
-	$(TOP_PIN) $(LAYPNR) -exit flow/mre_top/slice_stub.tcl > $(TOP_STUB)/stub.log 2>&1 || (tail -30 $(TOP_STUB)/stub.log; exit 1)
+	$(TOP_PIN) $(LAYOUT_TOOL) -exit flow/mre_top/slice_stub.tcl > $(TOP_STUB)/stub.log 2>&1 || (tail -30 $(TOP_STUB)/stub.log; exit 1)
 
 # Synthesis, each slice a black box of its timing view
 synth-top: $(TOP)/synth/mre_top.v
@@ -84,7 +92,7 @@ $(TOP)/synth/mre_top.v: $(TOP_RTL) $(TOP_SLICE)/mre_slice.lef constraints/mre_to
 	DESIGN=mre_top SYNTH_DIR=$(@D) THREADS=$(TOP_THREADS) SYNTH_FILES="$(TOP_RTL)" \
 	SYNTH_SDC=constraints/mre_top_func.sdc SYNTH_LIBS="$(SYNTH_LIBS)" \
 	MACRO_LIBS="$(TOP_SLICE)/mre_slice_ss.lib" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
-	$(TOP_PIN) $(GATESYN) tools/synth.tcl > $(@D)/synth.log 2>&1 || (tail -30 $(@D)/synth.log; exit 1)
+	$(TOP_PIN) $(SYNTH_TOOL) tools/synth.tcl > $(@D)/synth.log 2>&1 || (tail -30 $(@D)/synth.log; exit 1)
 	grep -E 'cells|area' $(@D)/results.rpt | head -8
 
 # Floorplan: die, slices, keep-out, crossbar columns, pins, taps, power grid
@@ -121,7 +129,7 @@ define top_report
 	@mkdir -p $(TOP)/place/$(1)
 	PLATFORM_DIR=$(PLATFORM_DIR) DB=$(TOP_RESULTS)/3_place.odb SDC=constraints/mre_top_$(1).sdc \
 	LIB_FILES="$(SYNTH_LIBS) $(TOP_SLICE)/mre_slice_ss.lib" \
-	REPORT_DIR=$(TOP)/place/$(1) $(TOP_PIN) $(LAYPNR) -threads $(TOP_THREADS) -exit flow/mre_top/report.tcl > $(TOP)/place/$(1)/report.log 2>&1 \
+	REPORT_DIR=$(TOP)/place/$(1) $(TOP_PIN) $(LAYOUT_TOOL) -threads $(TOP_THREADS) -exit flow/mre_top/report.tcl > $(TOP)/place/$(1)/report.log 2>&1 \
 	  || (tail -30 $(TOP)/place/$(1)/report.log; exit 1)
 	grep -h '^placed' $(TOP)/place/$(1)/report.log | tee $(TOP)/place/$(1)/summary.txt
 endef

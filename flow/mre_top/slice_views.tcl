@@ -18,15 +18,16 @@ if {[file extension $::env(SLICE_DB)] eq ".def"} {
   read_db $::env(SLICE_DB)
 }
 
-# Time it at SS alone, from its SDC less the driving cells
+# Time it at one corner alone, from its SDC less the driving cells
+set corner [string tolower $::env(VIEW_CORNER)]
 read_sdc $::env(VIEW_SDC)
 source $platform/setRC.tcl
 estimate_parasitics -placement
 
 # The view counts from the clock pin, so the source latency stays out
 set_clock_latency -source 0 [all_clocks]
-report_checks -path_delay max -group_path_count 3 -format end > $out/mre_slice_checks.rpt
-write_timing_model -library_name mre_slice_ss -cell_name mre_slice $out/mre_slice_ss.lib
+report_checks -path_delay max -group_path_count 3 -format end > $out/mre_slice_checks_$corner.rpt
+write_timing_model -library_name mre_slice_$corner -cell_name mre_slice $out/mre_slice_$corner.lib
 write_abstract_lef -bloat_occupied_layers $out/mre_slice.raw.lef
 
 # Block M1 to M5 over the whole outline. A placed slice has no signal
@@ -59,4 +60,4 @@ puts -nonewline $lef $text
 close $lef
 puts "slice views: outline $outline, obstruction added on [expr {[llength $added] ? $added : {no layer}}]"
 
-puts "slice views: $out/mre_slice_ss.lib and $out/mre_slice.raw.lef from $::env(SLICE_DB)"
+puts "slice views: $out/mre_slice_$corner.lib and $out/mre_slice.raw.lef from $::env(SLICE_DB)"

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Slice smoke test in Verilator and in poppy
+# Slice smoke test in Verilator and the four-state simulator
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -52,11 +52,10 @@ grep -v '^- .*Verilog \$finish' "$build/verilator_raw.log" > "$build/verilator_r
 cat "$build/verilator_run.log"
 check "$build/verilator_run.log" "$status"
 
-echo "running in poppy"
+echo "running in the four-state simulator"
 status=0
-poppy sim -f "$files" --top slice_smoke_tb --seed 1 --timescale 1ns/1ps --threads 4 \
-  > "$build/poppy_run.log" 2>&1 || status=$?
-cat "$build/poppy_run.log"
-check "$build/poppy_run.log" "$status"
+tools/sim4.sh "$files" slice_smoke_tb 1ns/1ps > "$build/four_state_run.log" 2>&1 || status=$?
+cat "$build/four_state_run.log"
+check "$build/four_state_run.log" "$status"
 
 echo "slice smoke test passed in both simulators"

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Top-level smoke test in Verilator and Poppy
+# Top-level smoke test in Verilator and the four-state simulator
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -44,14 +44,13 @@ if [ "$verilator_status" -ne 0 ] || ! grep -q '^SMOKE PASS$' "$out/verilator_run
   status=1
 fi
 
-# Run in Poppy, four-state
-echo "run_top_smoke: Poppy run"
-poppy_status=0
-poppy sim -f "$files" --timescale 1ps/1ps --top top_smoke_tb --seed 1 --threads 4 --build-threads 4 \
-  > "$out/poppy_run.log" 2>&1 || poppy_status=$?
-cat "$out/poppy_run.log"
-if [ "$poppy_status" -ne 0 ] || ! grep -q '^SMOKE PASS$' "$out/poppy_run.log"; then
-  echo "run_top_smoke: Poppy run failed (exit $poppy_status)"
+# Run in the four-state simulator
+echo "run_top_smoke: four-state run"
+four_state_status=0
+tools/sim4.sh "$files" top_smoke_tb 1ps/1ps > "$out/four_state_run.log" 2>&1 || four_state_status=$?
+cat "$out/four_state_run.log"
+if [ "$four_state_status" -ne 0 ] || ! grep -q '^SMOKE PASS$' "$out/four_state_run.log"; then
+  echo "run_top_smoke: four-state run failed (exit $four_state_status)"
   status=1
 fi
 

@@ -57,7 +57,7 @@ project's sign-off.
 |---|---|
 | `make` | synthesizes and places both levels |
 | `make place-slice`, `make place-top` | one level through placement |
-| `make eqcheck-slice` | proves the slice netlist equal to its RTL |
+| `make equiv-slice` | proves the slice netlist equal to its RTL |
 | `make ci` | the tests that CI runs |
 
 Make `build/` a link to a folder outside the checkout before the first run,
