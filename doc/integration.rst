@@ -38,9 +38,10 @@ Port logic
 
 The ingress and egress ports of slice N sit on the outer edge beside it,
 ports 0 to 3 on the west edge from north to south and 4 to 7 on the east
-edge. Within a port the bits are in ascending order from north to south on
-the west edge and from north to south on the east edge as well, so the
-mirrored columns keep one order. The port logic must meet the budgets of the
+edge. Each top-level port pin stands level with its slice pin, so the bit
+order follows the slice's orientation: bits ascend from south to north beside
+slices 0, 1, 4 and 5, and from north to south beside slices 2, 3, 6 and 7,
+which are flipped north to south. The port logic must meet the budgets of the
 interface specification (530 ps on the ingress, 590 ps on the egress, from
 the mean clock arrival at the block's registers).
 
