@@ -44,8 +44,8 @@ module mre_ingress
   logic         defer_pair_q;
   logic [5:0]   write_pointer_q;
   logic [6:0]   tail_pointer_q;
-  logic [10:0]  entry_check_q [2];
-  logic [11:0]  entry_gid_q [2];
+  logic [1:0][10:0] entry_check_q;
+  logic [1:0][11:0] entry_gid_q;
   logic [1:0]   entry_count_q;
   logic         entry_read_q;
   logic         entry_write_q;
@@ -57,7 +57,7 @@ module mre_ingress
   logic         odd_beat;
   logic         last_beat;
   logic         defer;
-  logic [10:0]  place_checks [4];
+  logic [3:0][10:0] place_checks;
   logic [10:0]  cell_check;
   logic         stage_clk;
   logic         hold_clk;
@@ -159,10 +159,12 @@ module mre_ingress
   end
 
   // Queue complete cells for the lookup
-  always_ff @(posedge clk) begin
-    if (last_beat) begin
-      entry_check_q[entry_write_q] <= cell_check;
-      entry_gid_q[entry_write_q] <= cell_gid_q;
+  for (genvar entry = 0; entry < 2; entry++) begin : g_entry
+    always_ff @(posedge clk) begin
+      if (last_beat && entry_write_q == 1'(entry)) begin
+        entry_check_q[entry] <= cell_check;
+        entry_gid_q[entry] <= cell_gid_q;
+      end
     end
   end
 
@@ -181,12 +183,12 @@ module mre_ingress
   end
 
   assign lookup_request = read_cycle && entry_count_q != 2'd0;
-  assign lookup_gid = entry_gid_q[entry_read_q];
+  assign lookup_gid = entry_read_q ? entry_gid_q[1] : entry_gid_q[0];
 
   // Commit the oldest cell with its bitmap
   assign check_write = lookup_ready;
   assign check_address = tail_pointer_q[5:0];
-  assign check_payload = entry_check_q[entry_read_q];
+  assign check_payload = entry_read_q ? entry_check_q[1] : entry_check_q[0];
   assign check_bitmap = lookup_bitmap;
   assign tail_pointer = tail_pointer_q;
 
