@@ -50,3 +50,13 @@ file.
      - not routed
      - not routed
      - 16,147
+   * - r04
+     - ``5c2eefc``
+     - ``mre_slice``
+     - GDS, whole sign-off (FAIL)
+     - +80.4
+     - 0
+     - +22.3 (SS), +7.1 (FF)
+     - 10 edges in the layer reserve, none short
+     - 1 router marker, 0 deck
+     - 15,458 placed, 50.8%
