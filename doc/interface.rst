@@ -235,7 +235,11 @@ Resets
        credits follow as above. Entering reset takes as long
    * - ``presetn`` alone
      - Every APB access ends in its access phase with ``pslverr`` and has no
-       effect. The core keeps switching cells
+       effect. The APB block sees ``presetn`` through its synchronizer, so
+       entering reset takes two ``pclk`` edges: an access whose setup phase
+       starts in the first cycle after ``presetn`` falls ends with
+       ``pslverr`` but can still be carried out. The core keeps switching
+       cells
      - The APB block leaves reset at the ``pclk`` edge after the one that
        first samples ``presetn`` high. An access whose access phase starts
        at that edge or later is served, so one whose setup phase starts at

@@ -234,6 +234,7 @@ module mre_tb;
   int ds_given [PORTS];
   int ds_received [PORTS];
   int ds_drain_pct [PORTS];
+  int ds_credit_interval [PORTS];
   bit reset_noise = 1'b1;
 
   logic [127:0] copy_beat [PORTS][4];
@@ -673,7 +674,7 @@ module mre_tb;
   function automatic void serve_egresses();
     bit pulse;
     for (int e = 0; e < PORTS; e++) begin
-      pulse = ds_owed[e] > 0;
+      pulse = ds_owed[e] > 0 && cycle % ds_credit_interval[e] == 0;
       if (egr_valid[e] === 1'b1) begin
         if (ds_received[e] >= ds_given[e])
           fail($sformatf("egress %0d: beat sent with no credit (%0d beats for %0d credits)",
@@ -1116,18 +1117,28 @@ module mre_tb;
   // ------------------------------------------------------------------
   // Resets
 
+  // In test mode rst_n skips its two-stage synchronizer
   task automatic core_reset_assert();
     @(posedge clk);
     #(quarter_ns);
     rst_n = 1'b0;
-    expect_core_fall = cycle + 4;
+    expect_core_fall = cycle + (test_mode ? 2 : 4);
   endtask
 
   task automatic core_reset_release();
     @(posedge clk);
     #(quarter_ns);
     rst_n = 1'b1;
-    expect_core_rise = cycle + 4;
+    expect_core_rise = cycle + (test_mode ? 2 : 4);
+  endtask
+
+  // Change test_mode only while both resets have been high for a while, so
+  // that neither reset level moves
+  task automatic set_test_mode(bit value);
+    apb_idle();
+    wait_pclk(4);
+    test_mode = value;
+    wait_pclk(4);
   endtask
 
   task automatic wait_core_up(int extra);
@@ -1167,6 +1178,7 @@ module mre_tb;
       up_pause_pct[p] = 0;
       up_enable[p] = 1'b1;
       ds_drain_pct[p] = 100;
+      ds_credit_interval[p] = 1;
       copy_beats[p] = 0;
     end
     for (int g = 0; g < GROUPS; g++) begin
@@ -1228,6 +1240,7 @@ module mre_tb;
     for (int p = 0; p < PORTS; p++) begin
       up_enable[p] = 1'b1;
       ds_drain_pct[p] = 100;
+      ds_credit_interval[p] = 1;
     end
     progress($sformatf("draining after %s", what));
     wait_quiet(20000, what);
@@ -1565,6 +1578,111 @@ module mre_tb;
     end
   endfunction
 
+  // Fair share of an egress that grants only every second slot. The
+  // shared order moves a head only up while it waits, and each grant goes
+  // to the first requester in it, so a waiting head is granted after at
+  // most seven others. With every store full the next head of an ingress
+  // is ready in the slot after its last grant, and the copies of one
+  // egress reach its port in grant order, so at most seven copies of other
+  // ingresses lie between two copies of one ingress. The egress sends one
+  // copy every eight cycles (a credit every second cycle, or a grant every
+  // second slot), so two copies of one ingress start at most eight copies,
+  // 64 cycles, apart. A pointer alone would leave half the ingresses with
+  // no copy at all.
+  localparam int FAIR_OTHERS_LIMIT = PORTS - 1;
+  localparam int FAIR_GAP_LIMIT = 64;
+
+  function automatic void check_fair_share(int egress, int from_copy, int to_copy, string what);
+    int last_position [PORTS];
+    int last_start [PORTS];
+    int copies [PORTS];
+    int position;
+    int port;
+    int worst_others;
+    int worst_gap;
+    int fewest;
+    int most;
+    position = 0;
+    worst_others = 0;
+    worst_gap = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      last_position[p] = -1;
+      last_start[p] = -1;
+      copies[p] = 0;
+    end
+    /* verilator unroll_disable */
+    for (int k = from_copy; k < to_copy && k < MAX_COPIES; k++) begin
+      if (copy_egress_rec[k] != egress)
+        continue;
+      port = cell_port[copy_cell_rec[k]];
+      if (last_position[port] >= 0) begin
+        if (position - last_position[port] - 1 > worst_others)
+          worst_others = position - last_position[port] - 1;
+        if (copy_start_rec[k] - last_start[port] > worst_gap)
+          worst_gap = copy_start_rec[k] - last_start[port];
+        if (position - last_position[port] - 1 > FAIR_OTHERS_LIMIT)
+          fail($sformatf("%s: %0d copies of other ingresses between two copies of ingress %0d, at most %0d",
+                         what, position - last_position[port] - 1, port, FAIR_OTHERS_LIMIT));
+        if (copy_start_rec[k] - last_start[port] > FAIR_GAP_LIMIT)
+          fail($sformatf("%s: copies of ingress %0d start %0d cycles apart (cycle %0d), at most %0d", what, port,
+                         copy_start_rec[k] - last_start[port], copy_start_rec[k], FAIR_GAP_LIMIT));
+      end
+      last_position[port] = position;
+      last_start[port] = copy_start_rec[k];
+      copies[port]++;
+      position++;
+    end
+    if (position < 8 * PORTS)
+      fail($sformatf("%s: only %0d copies at egress %0d", what, position, egress));
+    fewest = position;
+    most = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      if (copies[p] < position / PORTS - 1)
+        fail($sformatf("%s: ingress %0d got %0d of %0d copies at egress %0d", what, p, copies[p], position,
+                       egress));
+      if (copies[p] < fewest)
+        fewest = copies[p];
+      if (copies[p] > most)
+        most = copies[p];
+    end
+    progress($sformatf("%s: %0d copies, %0d to %0d per ingress, at most %0d others between two, %0d cycles apart",
+                       what, position, fewest, most, worst_others, worst_gap));
+  endfunction
+
+  // Send fanout-1 cells from every ingress to one egress until every store
+  // is full, then record the copies for some slots
+  task automatic fair_share_phase(int egress, int slots, string what);
+    int from_copy;
+    int to_copy;
+    bit full;
+    int start;
+    int saved_groups [$];
+    saved_groups = traffic_groups;
+    traffic_groups.delete();
+    traffic_groups.push_back(one_group[egress]);
+    traffic_mask = 8'hFF;
+    random_ports(0, 0);
+    traffic_on = 1'b1;
+    start = cycle;
+    do begin
+      wait_slots(1);
+      full = 1'b1;
+      for (int p = 0; p < PORTS; p++)
+        if (up_held[p] != 0)
+          full = 1'b0;
+      if (cycle - start > 4000) begin
+        fail($sformatf("%s: the stores did not fill", what));
+        finish_run();
+      end
+    end while (!full);
+    from_copy = copy_count;
+    wait_slots(slots);
+    to_copy = copy_count;
+    traffic_on = 1'b0;
+    traffic_groups = saved_groups;
+    check_fair_share(egress, from_copy, to_copy, what);
+  endtask
+
   task automatic test_headwait();
     int broadcast;
     int cells [PORTS];
@@ -1574,6 +1692,9 @@ module mre_tb;
     broadcast = 12'h0C7;
     group_used[broadcast] = 1'b1;
     table_write(broadcast, 8'hFF);
+    for (int g = 12'h0D0; g < 12'h0D8; g++)
+      group_used[g] = 1'b1;
+    program_one_groups(12'h0D0);
     program_traffic_groups(24, 1'b0);
     check_phase = 1'b1;
 
@@ -1600,6 +1721,14 @@ module mre_tb;
 
     check_head_waits(worst_spread, worst_wait);
     progress($sformatf("widest copy spread %0d cycles, longest head turn %0d cycles", worst_spread, worst_wait));
+
+    // Copies wait in the egress buffer here, so the slot phase varies
+    progress("every ingress to egress 0, whose downstream returns a credit every second cycle");
+    check_phase = 1'b0;
+    ds_credit_interval[0] = 2;
+    fair_share_phase(0, 300, "paced egress 0");
+    ds_credit_interval[0] = 1;
+    wait_quiet(8000, "paced egress 0");
   endtask
 
   // ------------------------------------------------------------------
@@ -1657,6 +1786,12 @@ module mre_tb;
     if (hold_latency < 4 || hold_latency > 24)
       fail($sformatf("release-to-copy latency of %0d cycles is not plausible", hold_latency));
     check_hold = 1'b1;
+
+    progress("every ingress to egress 0, held by unicast in alternate slots");
+    hold_alternate = 8'h01;
+    fair_share_phase(0, 300, "egress 0 held in alternate slots");
+    hold_alternate = 8'h00;
+    wait_quiet(8000, "egress 0 held in alternate slots");
 
     progress("egresses 0 and 5 held in alternate slots, the others at random");
     random_ports(20, 5);
@@ -1925,6 +2060,30 @@ module mre_tb;
     check_counters(what);
   endtask
 
+  // Arm an error on every slice, clear the counter it will reach, then send
+  // the cell with the error
+  task automatic clear_then_count(bit double_error, int group);
+    progress($sformatf("%s errors armed before their counter is cleared", double_error ? "double" : "single"));
+    /* verilator unroll_disable */
+    for (int s = 0; s < PORTS; s++)
+      reg_write(addr_inject(s), {29'h0, double_error, s[0], 1'b1});
+    /* verilator unroll_disable */
+    for (int s = 0; s < PORTS; s++)
+      reg_write(double_error ? addr_uncorr(s) : addr_corr(s), random32());
+    wait_cycles(30);
+    /* verilator unroll_disable */
+    for (int p = 0; p < PORTS; p++) begin
+      void'(send_cell(p, group, 0, double_error));
+      void'(send_cell(p, group));
+      if (double_error)
+        exp_uncorr[p]++;
+      else
+        exp_corr[p]++;
+    end
+    wait_quiet(4000, "errors after a clear");
+    check_counters("errors after a clear");
+  endtask
+
   task automatic test_errors();
     int group;
     int held_group;
@@ -1959,18 +2118,23 @@ module mre_tb;
     wait_quiet(2000, "rearm");
     check_counters("rearm");
 
-    progress("counters clear on write");
+    progress("both counters of every slice clear on write");
     /* verilator unroll_disable */
     for (int s = 0; s < PORTS; s++) begin
-      if (s % 2 == 0) begin
-        reg_write(addr_corr(s), random32());
-        exp_corr[s] = 0;
-      end else begin
-        reg_write(addr_uncorr(s), random32());
-        exp_uncorr[s] = 0;
-      end
+      if (exp_corr[s] == 0 || exp_uncorr[s] == 0)
+        fail($sformatf("bench error: a counter of slice %0d is zero before its clear", s));
+      reg_write(addr_corr(s), random32());
+      exp_corr[s] = 0;
+      reg_write(addr_uncorr(s), random32());
+      exp_uncorr[s] = 0;
     end
     check_counters("after clearing");
+
+    // The clear must act once. Each slice gets no other register access
+    // between its clear and the error, so a clear that kept acting would
+    // hide the count.
+    clear_then_count(1'b0, group);
+    clear_then_count(1'b1, group);
 
     progress("errors on a head held by unicast");
     hold_fixed = 8'h04;
@@ -2364,6 +2528,19 @@ module mre_tb;
     progress($sformatf("%0d of 6 writes cut by a short pulse ended with pslverr", cut_count));
     word_check(word, table_value[word], table_value[word], 1'b1, 1'b1);
 
+    progress("test mode: rst_n in mid-traffic without its synchronizer");
+    set_test_mode(1'b1);
+    wait_slots(20);
+    core_reset_assert();
+    wait_cycles(random_range(8, 30));
+    core_reset_release();
+    wait_core_up(STORE_CELLS + 20);
+    wait_slots(50);
+    group = word + random_range(0, 15);
+    table_write(group, ~table_value[group]);
+    table_check(group);
+    set_test_mode(1'b0);
+
     wait_slots(100);
   endtask
 
@@ -2487,9 +2664,55 @@ module mre_tb;
       if (read_data !== {4{table_value[group]}})
         fail($sformatf("group %0d reads %h from slices 4 to 7 after a cut read, expected %02h in each", group,
                        read_data, table_value[group]));
+
+      // The APB block sees presetn two pclk edges late, so this write can
+      // still reach the core and land; it is held to the rule of a cut write
+      progress($sformatf("round %0d: a table write starts as presetn falls", round));
+      group = word + random_range(0, 15);
+      old_value = table_value[group];
+      new_value = ~old_value;
+      @(posedge pclk);
+      #(random_range(5, 95) / 10.0);
+      presetn = 1'b0;
+      apb_write(addr_table(group, round[1]), {24'h0, new_value}, 1, error);
+      wait_pclk(random_range(2, 5));
+      presetn_release_and_first(addr_table(group, 1'b0), 1'b0, 32'h0, read_data);
+      seen = read_data[7:0];
+      if (read_data !== {4{seen}})
+        fail($sformatf("group %0d differs between slices 0 to 3 after a write under presetn: %h", group, read_data));
+      if (seen != new_value && seen != old_value)
+        fail($sformatf("group %0d reads %02h after a write under presetn, expected %02h or %02h", group, seen,
+                       old_value, new_value));
+      table_value[group] = seen;
+      wait_pclk(20);
+      word_check(group, seen, seen, 1'b1);
     end
 
     word_check(word, table_value[word], table_value[word], 1'b1, 1'b1);
+
+    // The synchronizer still drives pready and pslverr, so the bench keeps
+    // the same timing around presetn and checks that the block is out of
+    // reset whenever presetn is high, and in reset whenever it is low
+    progress("test mode: presetn without its synchronizer");
+    set_test_mode(1'b1);
+    reg_check(16'h0000, ID_VALUE, "ID in test mode");
+    group = word + random_range(0, 15);
+    table_write(group, ~table_value[group]);
+    table_check(group);
+    old_value = table_value[group];
+    @(posedge pclk);
+    #(random_range(5, 95) / 10.0);
+    presetn = 1'b0;
+    wait_pclk(4);
+    apb_write(addr_table(group, 1'b0), {24'h0, ~old_value}, 1, error);
+    apb_read(16'h0000, 1, read_data, error);
+    wait_pclk(2);
+    presetn_release_and_first(16'h0000, 1'b0, 32'h0, read_data);
+    if (read_data !== ID_VALUE)
+      fail($sformatf("ID reads %h in the first cycle after presetn rises in test mode", read_data));
+    table_check(group);
+    set_test_mode(1'b0);
+    reg_check(16'h0000, ID_VALUE, "ID after test mode");
     wait_slots(50);
   endtask
 
@@ -2522,6 +2745,7 @@ module mre_tb;
       up_held[p] = 0;
       ds_capacity[p] = 16;
       ds_drain_pct[p] = 100;
+      ds_credit_interval[p] = 1;
     end
     $display("mre_tb: run %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
     case (test_name)

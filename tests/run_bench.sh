@@ -4,13 +4,15 @@
 #   tests/run_bench.sh              every run named in design.json
 #   tests/run_bench.sh NAME [...]   the named runs only (NAME as in +test=NAME)
 #
-# BENCH_JOBS sets how many runs go side by side (at most 4, default 4).
+# BENCH_JOBS sets how many runs go side by side (at most 4, default 4), and
+# BENCH_DIR the folder for the build and the logs (default build/tb).
 
 set -u
 cd "$(dirname "$0")/.."
 
-build=build/tb/verilator
-logs=build/tb/logs
+out=${BENCH_DIR:-build/tb}
+build=$out/verilator
+logs=$out/logs
 jobs=${BENCH_JOBS:-4}
 if [ "$jobs" -gt 4 ]; then
   jobs=4
