@@ -103,7 +103,9 @@ and is not built yet.
        with heads that arrive in the same slot ordered by the rotating
        pointer.
      - Model test of a half-rate egress with the pointer and with the shared
-       order
+       order; bench phases in ``headwait`` (credit every second cycle) and
+       ``unicast`` (egress held in alternate slots), which fail on a copy of
+       the arbiter with a pointer alone
    * - 12
      - A core reset alone leaves the port logic with credits and partial
        cells that no longer match the engine, so the store can overflow or an
