@@ -17,7 +17,7 @@ SLICE_ORFS = $(ORFS) DESIGN_CONFIG=$(SLICE_FLOW)/config.mk WORK_HOME=$(CURDIR)/$
              DONT_USE_CELLS="$(FLOW_DONT_USE)"
 SLICE_FLOORPLAN_SCRIPTS = $(addprefix flow/mre_slice/,config.mk floorplan.tcl pins.tcl macros.tcl pdn.tcl) \
                           flow/common/scan_swap.tcl flow/common/check_layout.tcl
-SLICE_PLACE_SCRIPTS = flow/mre_slice/config.mk flow/mre_slice/stitch.tcl flow/common/scan_stitch.tcl \
+SLICE_PLACE_SCRIPTS = flow/mre_slice/config.mk flow/mre_slice/stitch.tcl flow/mre_slice/place_post.tcl flow/common/scan_stitch.tcl \
                       flow/common/timing_report.tcl flow/common/check_layout.tcl scripts/check_floorplan.py
 SLICE_CTS_SCRIPTS = $(addprefix flow/mre_slice/,cts.mk cts_pre.tcl cts_post.tcl) constraints/mre_slice_flow.sdc \
                     $(addprefix flow/common/,macro_clock_detach.tcl macro_clock_attach.tcl macro_clock_report.tcl)
@@ -31,7 +31,7 @@ FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQNx1_ASAP7_75t_L DFFHQNx1
 
 .PHONY: all synth-slice floorplan-slice place-slice timing-slice equiv-slice early-slice \
         check-floorplan-slice test-check-floorplan test-check-layout clean-slice \
-        cts-slice grt-slice route-slice final-slice views-slice picture-slice signoff-slice
+        cts-slice grt-slice route-slice final-slice views-slice picture-slice power-sources-slice signoff-slice
 
 all: place-slice $(if $(wildcard flow/mre_top/rules.mk),place-top)
 
@@ -181,6 +181,11 @@ $(SLICE)/pictures/mre_slice.png: $(SLICE)/final/mre_slice.def flow/common/layout
 	$(OPENROAD) -no_init -exit flow/common/layout_picture.tcl > $(@D)/picture.log 2>&1 || (tail -20 $(@D)/picture.log; exit 1)
 	@grep '^layout_picture:' $(@D)/picture.log
 
+# Feed points of the IR check: where the top's M8 straps land on the
+# routed slice's M5 straps, written into the sign-off configuration
+power-sources-slice: $(SLICE)/final/mre_slice.def flow/mre_slice/power_sources.py
+	$(PYTHON) flow/mre_slice/power_sources.py --def $< --toml signoff/mre_slice.toml
+
 # Whole sign-off of the slice; it takes 20 minutes or more
 signoff-slice: $(SLICE)/final/mre_slice.def
 	@echo "== signoff mre_slice"
@@ -206,7 +211,10 @@ test-check-floorplan:
 	@mkdir -p $(SLICE)
 	@$(call expect_failure,$(CASES)/macro_flipped.def,flow/mre_slice/config.mk,FAIL macro u_group_table.u_table.u_ram)
 	@$(call expect_failure,$(CASES)/macro_flipped.def,$(CASES)/layer_m7.mk,FAIL routing layers)
-	@echo "test-check-floorplan: 2 passed, 0 failed"
+	@$(call expect_failure,$(CASES)/column_abutting.def,flow/mre_slice/config.mk,FAIL payload column)
+	@$(call expect_failure,$(CASES)/column_abutting.def,flow/mre_slice/config.mk,FAIL column foot)
+	@$(call expect_failure,$(CASES)/column_two_tracks.def,flow/mre_slice/config.mk,FAIL payload column)
+	@echo "test-check-floorplan: 5 passed, 0 failed"
 
 # Run the floorplan check on a bad input: it must fail with the given line
 define expect_failure

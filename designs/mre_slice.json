@@ -45,8 +45,20 @@
       "tb/mre_tb.sv"
     ],
     "instance": "dut.u_slice0",
+    "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=saturation",
+      "+test=backtoback",
+      "+test=headwait",
+      "+test=unicast",
+      "+test=twoingress",
+      "+test=table",
+      "+test=errors",
+      "+test=emptygroup",
+      "+test=storefull",
+      "+test=corereset",
+      "+test=apbreset"
     ]
   },
   "spec": "doc/plan.rst",

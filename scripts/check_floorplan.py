@@ -8,12 +8,13 @@ import re
 import sys
 
 # Slice plan: outline, macro places, pin edges and layers, scan chains
-OUTLINE_UM = (116.0, 132.0)
+OUTLINE_UM = (111.9, 132.0)
 MAX_UTILIZATION_PCT = 65.0
 ROUTING_LAYERS = ("M2", "M5")
 PIN_LAYERS = {"M4", "M2"}
 SCAN_CHAINS = 2
-ESCAPE_UM = 5.5
+ESCAPE_UM = 6.5
+COLUMN_GAP_UM = 0.048
 OUTER_PORTS = ("ing_", "egr_")
 COLUMN_MACROS = ("fakeram7_64x256", "fakeram7_64x28")
 TABLE_MACRO = "fakeram_256x128"
@@ -132,9 +133,13 @@ def check_macros(check, settings, design, sizes):
     for name, (master, status, x, y, orient) in sorted(macros.items()):
         width, height = sizes.get(master, (0.0, 0.0))
         boxes[name] = (x, y, x + width, y + height)
-        if master in COLUMN_MACROS:
+        if master == "fakeram7_64x256":
             good = orient == "FN" and abs(x - core[0]) < 0.01
             where = "column on the outer (west) core edge, pins facing east (FN)"
+        elif master == "fakeram7_64x28":
+            column_right = core[0] + sizes.get("fakeram7_64x256", (0.0, 0.0))[0]
+            good = orient == "FN" and abs(x + width - column_right) < 0.01
+            where = f"at the column's foot, pins facing east (FN) on the column's pin edge ({column_right:.3f})"
         else:
             good = orient == "N" and abs(x + width - core[2]) < 0.06 and y + height > 0.5 * (core[1] + core[3])
             where = "upright at the north-east, pins facing west (N)"
@@ -143,8 +148,16 @@ def check_macros(check, settings, design, sizes):
     payload = sorted((box[1], name) for name, box in boxes.items() if macros[name][0] == "fakeram7_64x256")
     if len(payload) == 2:
         lower, upper = boxes[payload[0][1]], boxes[payload[1][1]]
-        column = abs(lower[3] - upper[1]) < 0.01 and upper[3] > core[3] - 0.3
-        check.result("payload column", column, f"lower top {lower[3]:.3f}, upper bottom {upper[1]:.3f}, upper top {upper[3]:.3f}")
+        gap = upper[1] - lower[3]
+        column = abs(gap - COLUMN_GAP_UM) < 0.001 and upper[3] > core[3] - 0.3
+        check.result("payload column", column, f"lower top {lower[3]:.3f}, upper bottom {upper[1]:.3f}, upper top {upper[3]:.3f};"
+                     f" gap {gap:.3f} um, plan one M4 track ({COLUMN_GAP_UM} um)")
+        feet = [box for name, box in boxes.items() if macros[name][0] == "fakeram7_64x28"]
+        if feet:
+            gap = lower[1] - feet[0][3]
+            check.result("column foot", abs(gap - COLUMN_GAP_UM) < 0.001,
+                         f"64x28 top {feet[0][3]:.3f}, lower payload bottom {lower[1]:.3f};"
+                         f" gap {gap:.3f} um, plan one M4 track ({COLUMN_GAP_UM} um)")
     return macros, boxes
 
 

@@ -8,7 +8,7 @@ export DESIGN_NAME = mre_slice
 export DESIGN_NICKNAME = mre_slice
 export PLATFORM = asap7
 
-# Netlist from gatesyn, constraints of the functional mode
+# Netlist from synthesis, constraints of the functional mode
 export SYNTH_NETLIST_FILES = $(REPO)/build/mre_slice/synth/mre_slice.v
 export VERILOG_FILES = $(SYNTH_NETLIST_FILES)
 export SDC_FILE = $(REPO)/constraints/mre_slice_func.sdc
@@ -20,19 +20,21 @@ export ADDITIONAL_LEFS = $(foreach macro,fakeram7_64x256 fakeram7_64x28 fakeram_
 export ADDITIONAL_LIBS = $(foreach macro,fakeram7_64x256 fakeram7_64x28 fakeram_256x128,$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 
 # Floorplan: outline and core, pins, scan swap
-export DIE_AREA = 0 0 116 132
-export CORE_AREA = 1.08 1.08 114.92 130.92
+export DIE_AREA = 0 0 111.9 132
+export CORE_AREA = 1.08 1.08 110.82 130.92
 export FOOTPRINT_TCL = $(SLICE_FLOW)/pins.tcl
 export POST_FLOORPLAN_TCL = $(SLICE_FLOW)/floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(SLICE_FLOW)/macros.tcl
 
 # Every macro side that faces the cells sideways is a pin edge, and the rows
-# stop 5.5 um short of it. A 64x256 has 256 data pins on 256 adjacent M4
+# stop 6.5 um short of it. A 64x256 has 256 data pins on 256 adjacent M4
 # tracks. M3 and M5 give 48.6 vertical tracks per um, less 8 M5 tracks for
-# each strap pair, so 5.5 um hold a turn for each of the 256.
-export MACRO_ROWS_HALO_X = 5.5
+# the strap pair in the keep-out, so 5.5 um would hold a turn for each of the
+# 256 and no more; at 5.5 um global routing ran out of reserve where the
+# two payload macros meet, and 6.5 um leave 52 tracks for other wires.
+export MACRO_ROWS_HALO_X = 6.5
 export MACRO_ROWS_HALO_Y = 1.0
-export MACRO_PLACE_HALO = 5.5 1
+export MACRO_PLACE_HALO = 6.5 1
 
 # Power grid
 export PDN_TCL = $(SLICE_FLOW)/pdn.tcl
@@ -42,9 +44,12 @@ export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M5
 
-# Placement: scan chains stitched after a first global placement
+# Placement: scan chains stitched after a first global placement. The
+# cells fill under a third of the room outside the macros, and a density of
+# 0.5 spreads them enough that global routing keeps its reserve.
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(SLICE_FLOW)/stitch.tcl
-export PLACE_DENSITY = 0.62
+export POST_GLOBAL_PLACE_TCL = $(SLICE_FLOW)/place_post.tcl
+export PLACE_DENSITY = 0.5
 export COMMON_FLOW
 
 # Corners for repair: SS for setup and hold, FF for hold

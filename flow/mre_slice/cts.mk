@@ -13,6 +13,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export SLICE_SDC = $(REPO)/constraints/mre_slice_func.sdc
 export SLICE_FLOW_SDC = $(REPO)/constraints/mre_slice_flow.sdc
 
-# Hold margin, also at global route: flat timing reads hold inside a block
-# a few ps worse than the block alone
-export HOLD_SLACK_MARGIN = 5
+# Hold margin, also at global route: detailed routing took up to 7 ps of
+# it, and flat timing reads hold inside a block a few ps worse than the
+# block alone
+export HOLD_SLACK_MARGIN = 10
