@@ -98,8 +98,9 @@ Main sizes
      - at least the model's minimum for 95% fill (10 beats with this
        pipeline), then within 12 to 15 nearest 24,000 cells per slice
    * - Slice size
-     - 11,112 cells
-     - first synthesis at depth 15, 4,662 of them flip-flops; see below
+     - 11,112 cells, 111.9 x 132 um
+     - first synthesis at depth 15, 4,662 of them flip-flops; 16,062 placed
+       cells after scan, the clock tree and repair; see below
    * - Top size
      - 16,162 cells
      - placed, with scan, port buffers and repeaters
@@ -430,25 +431,30 @@ and repeaters, near its estimate of 16,000.
 Slice outline
 ~~~~~~~~~~~~~
 
-The slice is 116 x 132 um. Its height is set by the column of two 64x256
-(93.6 um) plus the 64x28 at its foot and the outer-edge port pins below it
-(272 pins on M4 at two tracks, 28.3 um). Its width must hold the 64x256
-column (33.25 um), the 256x128 (16.72 um), the pin-escape keep-outs beside
-both, and the logic channel between them.
+The slice is 111.9 x 132 um, fixed at RTL freeze. Its height is set by the
+column on the outer edge: the two 64x256 and the 64x28 at their foot, one
+M4 track apart so that the top pin of each macro keeps its spacing to the
+next one's obstruction (46.8 + 0.048 + 46.8 + 0.048 + 6.0 = 99.7 um), above
+the 272 outer-edge port pins on M4 at two tracks (up to 30.3 um). The 322
+inner-edge pins end at 39.3 um, below the 256x128 at the north-east.
 
 A 64x256 has 521 signal pins on one edge, of which ``rd_out`` and
 ``wd_in`` each fill 256 adjacent M4 tracks in a 12.3 um band, so every one
 of them turns onto M3 or M5 beside the macro. M3 and M5 give 48.6 vertical
-tracks per um, less about 8 M5 tracks for each strap pair, so a 5.5 um
-keep-out holds the 256 turns. The same keep-out is left on the 256x128's
-pin edge, whose 267 pins use 15% of its edge tracks.
+tracks per um. A 6.5 um keep-out therefore holds 316 tracks, less 8 for the
+strap pair inside it, which leaves 52 to spare over the 256 turns; at
+5.5 um only 3 were left and global routing ran into the layer reserve
+there. The same keep-out is left on the 256x128's pin edge. Macros and
+keep-outs take 65.1 um of the width, which leaves a channel of 46.8 um for
+the logic, so the width is set by area and not by the escape.
 
-At the first synthesis the slice has 11,112 cells (4,662 flip-flops) and
-2,601 um2 of cells after scan, and the four macros take 4,604 um2. Cells
-and macros fill 48.7% of the core. At 53% the core could shrink to about
-13,600 um2, a width of about 107 um, but the clock tree, hold buffers and
-timing repair are still to come, so the outline is kept until the RTL is
-frozen.
+The width comes from 53% utilization (cells, taps and macros over the core,
+as placed after scan and repair). Two routed runs at widths of 111.24 and
+112.5 um gave 2,931 and 2,853 um2 of cells, most of the difference being
+hold buffers. Their mean of 2,892 um2, 41 um2 of taps and 4,604 um2 of
+macros need a core of 14,221 um2 at 53%, which over 480 rows (129.6 um) is
+2,032 sites, 109.728 um wide, and a die of 111.9 um with the core margins.
+The run recorded as r05 measured 53.06%.
 
 Constraints
 -----------

@@ -60,3 +60,13 @@ file.
      - 10 edges in the layer reserve, none short
      - 1 router marker, 0 deck
      - 15,458 placed, 50.8%
+   * - r05
+     - ``17434e0``
+     - ``mre_slice``
+     - GDS, whole sign-off (FAIL: mutants, record)
+     - +83.5
+     - 0
+     - +30.1 (SS), +8.6 (FF)
+     - none in the reserve
+     - 0, 0
+     - 16,062 placed, 53.06%
