@@ -1,0 +1,14 @@
+name,figure,value
+mre_slice,bench_egress_fill_pct,100
+mre_slice,cell_area_um2,2898.66
+mre_slice,core_area_um2,14220.7
+mre_slice,die_area_um2,14770.8
+mre_slice,excepted_endpoints,0
+mre_slice,exceptions,1
+mre_slice,hold_slack_ns,0.0086
+mre_slice,period_ns,1.176
+mre_slice,power_mw,18.8226
+mre_slice,setup_slack_ns,0.083518
+mre_slice,synth_cells,11072
+mre_slice,timed_endpoints,25342
+mre_slice,wire_length_um,168394
