@@ -53,14 +53,14 @@ set_input_delay {*}$core -min 0 [get_ports {uc_hold[*]}]
 set_output_delay {*}$core -max 650 [get_ports uc_sof]
 set_output_delay {*}$core -min 0 [get_ports uc_sof]
 
-# Core reset, scan enable, and the slice and spine chains (0 to 17)
+# Scan enable, test mode, and the slice and spine chains (0 to 17)
 set chains_in {}
 set chains_out {}
 for {set chain 0} {$chain < 18} {incr chain} {
   lappend chains_in "scan_in\[$chain\]"
   lappend chains_out "scan_out\[$chain\]"
 }
-set core_half_in [get_ports [concat rst_n scan_en test_mode $chains_in]]
+set core_half_in [get_ports [concat scan_en test_mode $chains_in]]
 set_input_delay {*}$core -max 588 $core_half_in
 set_input_delay {*}$core -min 0 $core_half_in
 set core_half_out [get_ports [concat core_rst_n $chains_out]]
@@ -75,8 +75,8 @@ set apb_out [get_ports {prdata[*] pready pslverr}]
 set_output_delay {*}$apb -max 4000 $apb_out
 set_output_delay {*}$apb -min 0 $apb_out
 
-# APB reset, and the APB block's chain (18), which scan_en shifts too
-set apb_half_in [get_ports {presetn scan_in[18]}]
+# The APB block's chain (18), which scan_en shifts too
+set apb_half_in [get_ports {scan_in[18]}]
 set_input_delay {*}$apb -max 5000 $apb_half_in
 set_input_delay {*}$apb -min 0 $apb_half_in
 set_input_delay {*}$apb -max 5000 -add_delay [get_ports {scan_en test_mode}]
@@ -86,10 +86,17 @@ set_output_delay {*}$apb -min 0 [get_ports {scan_out[18]}]
 
 # rst_n is asynchronous and enters a two-stage synchronizer. Bound it to
 # one clk period and leave hold out, since its timing against clk is free.
+# Its input delay counts from the clock's source edge, not from the mean
+# arrival at the registers, which would add the tree's whole latency to a
+# bound that leaves latency out.
+set_input_delay -clock clk -max 588 [get_ports rst_n]
+set_input_delay -clock clk -min 0 [get_ports rst_n]
 set_max_delay -ignore_clock_latency 1176 -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # presetn likewise, into its own synchronizer in the pclk domain
+set_input_delay -clock pclk -max 5000 [get_ports presetn]
+set_input_delay -clock pclk -min 0 [get_ports presetn]
 set_max_delay -ignore_clock_latency 10000 -from [get_ports presetn]
 set_false_path -hold -from [get_ports presetn]
 

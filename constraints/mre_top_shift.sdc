@@ -34,37 +34,44 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set apb [at_mean_arrival pclk]
 
-# Core ports, the core reset and the slice and spine chains (0 to 17)
+# Core ports and the slice and spine chains (0 to 17).
+# scan_en and test_mode count from clk alone, also where they reach the
+# pclk domain: both clocks run from the tester's one waveform in shift, and
+# the two trees' latencies differ, so a second budget from pclk's mean
+# would ask for a scan_en edge that no tester gives.
 set chains_in {}
 set chains_out {}
 for {set chain 0} {$chain < 18} {incr chain} {
   lappend chains_in "scan_in\[$chain\]"
   lappend chains_out "scan_out\[$chain\]"
 }
-set core_in [get_ports [concat {ing*_beat[*] ing*_gid[*] ing*_valid egr*_credit uc_hold[*] rst_n scan_en test_mode} $chains_in]]
+set core_in [get_ports [concat {ing*_beat[*] ing*_gid[*] ing*_valid egr*_credit uc_hold[*] scan_en test_mode} $chains_in]]
 set_input_delay {*}$core -max 5000 $core_in
 set_input_delay {*}$core -min 0 $core_in
 set core_out [get_ports [concat {ing*_credit egr*_beat[*] egr*_valid uc_sof core_rst_n} $chains_out]]
 set_output_delay {*}$core -max 5000 $core_out
 set_output_delay {*}$core -min 0 $core_out
 
-# APB ports, the APB reset and the APB block's chain (18)
-set apb_in [get_ports {paddr[*] psel penable pwrite pwdata[*] presetn scan_in[18]}]
+# APB ports and the APB block's chain (18)
+set apb_in [get_ports {paddr[*] psel penable pwrite pwdata[*] scan_in[18]}]
 set_input_delay {*}$apb -max 5000 $apb_in
 set_input_delay {*}$apb -min 0 $apb_in
-set_input_delay {*}$apb -max 5000 -add_delay [get_ports {scan_en test_mode}]
-set_input_delay {*}$apb -min 0 -add_delay [get_ports {scan_en test_mode}]
 set apb_out [get_ports {prdata[*] pready pslverr scan_out[18]}]
 set_output_delay {*}$apb -max 5000 $apb_out
 set_output_delay {*}$apb -min 0 $apb_out
 
 # rst_n is asynchronous here too, and test mode takes it straight to the
 # registers' reset logic. Bound it to one shift period and leave hold out,
-# since its timing against clk is free.
+# since its timing against clk is free. Its input delay counts from the
+# clock's source edge, as in the functional mode.
+set_input_delay -clock clk -max 5000 [get_ports rst_n]
+set_input_delay -clock clk -min 0 [get_ports rst_n]
 set_max_delay -ignore_clock_latency 10000 -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # presetn likewise, against pclk
+set_input_delay -clock pclk -max 5000 [get_ports presetn]
+set_input_delay -clock pclk -min 0 [get_ports presetn]
 set_max_delay -ignore_clock_latency 10000 -from [get_ports presetn]
 set_false_path -hold -from [get_ports presetn]
 

@@ -9,21 +9,36 @@ export DESIGN_NICKNAME = mre_top
 export PLATFORM = asap7
 export WORK_HOME = $(TOP_BUILD)/orfs
 
-# Netlist from synthesis, with each slice a black box of its placed views
+# Netlist from synthesis, with each slice a black box of its views
 export SYNTH_NETLIST_FILES = $(TOP_BUILD)/synth/mre_top.v
 export SDC_FILE = $(TOP_ROOT)/constraints/mre_top_func.sdc
 export TOP_SDC_FILE = $(SDC_FILE)
-export ADDITIONAL_LEFS = $(TOP_BUILD)/slice/mre_slice.lef
-export ADDITIONAL_LIBS = $(TOP_BUILD)/slice/mre_slice_ss.lib
+TOP_SLICE_VIEWS = $(TOP_BUILD)/slice
+export ADDITIONAL_LEFS = $(TOP_SLICE_VIEWS)/mre_slice.lef
+export ADDITIONAL_LIBS = $(TOP_SLICE_VIEWS)/mre_slice_ss.lib
+export ADDITIONAL_GDS = $(TOP_SLICE_VIEWS)/mre_slice.gds
 
-# Setup at SS. Flops and clock buffers are RVT, logic RVT and LVT; SLVT is
-# kept for timing repair after the clock tree.
+# Setup at SS, hold at SS and FF. Flops and clock buffers are RVT, logic
+# RVT and LVT; SLVT is read in but barred until timing repair after the
+# clock tree (rules.mk sets the cells barred at each stage).
 export CORNER = WC
-export ASAP7_USE_VT = RVT LVT
+export ASAP7_USE_VT = RVT LVT SLVT
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TOP_SLICE_VIEWS)/mre_slice_ss.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TOP_SLICE_VIEWS)/mre_slice_ff.lib
+
+# Die from the slice's abstract: strips of 6 um, two slice columns and the
+# 60 um spine across; 8 um north, four slice rows with 4 um channels and
+# 14 um south
+TOP_SLICE_SIZE := $(shell awk '$$1 == "SIZE" { print $$2, $$4; exit }' $(TOP_SLICE_VIEWS)/mre_slice.lef 2>/dev/null)
+ifeq ($(words $(TOP_SLICE_SIZE)),2)
+TOP_DIE_WIDTH := $(shell echo $(TOP_SLICE_SIZE) | awk '{ print 2 * 6 + 2 * $$1 + 60 }')
+TOP_DIE_HEIGHT := $(shell echo $(TOP_SLICE_SIZE) | awk '{ print 8 + 4 * $$2 + 3 * 4 + 14 }')
+export DIE_AREA = 0 0 $(TOP_DIE_WIDTH) $(TOP_DIE_HEIGHT)
+export CORE_AREA = $(DIE_AREA)
+endif
 
 # Floorplan
-export DIE_AREA = 0 0 304 562
-export CORE_AREA = 0 0 304 562
 export FOOTPRINT_TCL = $(TOP_FLOW_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/pins.tcl
 export MACRO_PLACE_HALO = 0.5 0.5
@@ -45,3 +60,8 @@ export TNS_END_PERCENT = 100
 # Routing layers
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# Settings of the later stages, kept apart so that a change there leaves
+# the placement standing
+include $(TOP_FLOW_DIR)/cts.mk
+include $(TOP_FLOW_DIR)/route.mk

@@ -42,6 +42,17 @@ set master [[dict get $slices u_slice0] getMaster]
 set slice_width [microns [$master getWidth]]
 set slice_height [microns [$master getHeight]]
 
+# Check that the die was sized from this slice: strips, two columns and the
+# 60 um spine across, and north strip, four rows, channels and south strip
+set spine 60.0
+set south_strip 14.0
+set planned_width [expr {$west_strip + $east_strip + 2 * $slice_width + $spine}]
+set planned_height [expr {$north_strip + 4 * $slice_height + 3 * $channel + $south_strip}]
+if {abs($die_width - $planned_width) > 0.001 || abs($die_height - $planned_height) > 0.001} {
+  error [format "floorplan: die %.3f x %.3f does not fit a %.3f x %.3f slice, which needs %.3f x %.3f" \
+    $die_width $die_height $slice_width $slice_height $planned_width $planned_height]
+}
+
 # Place the slices: west column 0 to 3 and east column 4 to 7, north to
 # south, each with its bus pins towards the spine's centre
 set west_x $west_strip
@@ -63,7 +74,7 @@ for {set index 0} {$index < 8} {incr index} {
 # Report the spine, channels and south strip that the outline leaves
 set spine_left [microns [[[dict get $slices u_slice0] getBBox] xMax]]
 set spine_right [microns [[[dict get $slices u_slice4] getBBox] xMin]]
-set south_strip [microns [[[dict get $slices u_slice3] getBBox] yMin]]
+set south_measured [microns [[[dict get $slices u_slice3] getBBox] yMin]]
 set channels {}
 for {set row 0} {$row < 3} {incr row} {
   set upper [microns [[[dict get $slices u_slice$row] getBBox] yMin]]
@@ -72,7 +83,7 @@ for {set row 0} {$row < 3} {incr row} {
 }
 puts [format "floorplan: die %.3f x %.3f, slice %.3f x %.3f, spine %.3f to %.3f (%.3f wide)" \
   $die_width $die_height $slice_width $slice_height $spine_left $spine_right [expr {$spine_right - $spine_left}]]
-puts [format "floorplan: channels %s, south strip %.3f" $channels $south_strip]
+puts [format "floorplan: channels %s, south strip %.3f" $channels $south_measured]
 foreach width $channels {
   if {$width > 10.0} {
     error "floorplan: a channel of $width um is over the 10 um allowed"

@@ -13,9 +13,17 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 
 # M8 and M9 over the whole die. Each rail's M9 straps lie 50 um apart, under
-# the bumps, and VSS runs on the spine's axis.
+# the bumps, VSS 12.5 um east of the spine's axis and VDD 12.5 um west of
+# it. Both rails then have a strap near the crossbar, and on this die both
+# reach within 36 um of either edge, where VSS on the axis left 48 um.
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set axis [expr {([$die xMin] + [$die xMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
+set first_strap [expr {fmod($axis + 12.5, 50.0)}]
 add_pdn_stripe -grid top -layer M8 -width 1.6 -pitch 21.6 -offset 5.0 -starts_with POWER
-add_pdn_stripe -grid top -layer M9 -width 1.6 -pitch 50.0 -offset 27.0 -starts_with POWER
+add_pdn_stripe -grid top -layer M9 -width 1.6 -pitch 50.0 -offset $first_strap -starts_with GROUND
+puts [format "pdn: M9 VSS from x %.3f and VDD from x %.3f, each 50 um apart, axis at %.3f" \
+  $first_strap [expr {$first_strap + 25.0}] $axis]
 
 # Vias: rails to M5, and stacks from M5 to M8 with nothing on M6 and M7
 add_pdn_connect -grid top -layers {M1 M2}

@@ -1,0 +1,15 @@
+# mre_top flow additions, read after the functional mode
+
+# Scan enable, for repair only. The flow reads this file after
+# mre_top_func.sdc from the clock tree on, so that hold repair also sees
+# the shift paths. Sign-off holds scan_en at 0 in func and times shift with
+# its own SDC.
+unset_case_analysis [get_ports scan_en]
+
+# Time scan_en from clk alone, which ousts its budget from pclk, and leave
+# out its paths into the pclk domain. At the functional periods those
+# would be timed against the closest pair of edges of two unrelated clocks.
+# The shift constraints time them at sign-off.
+set_input_delay {*}[at_mean_arrival clk] -max 588 [get_ports scan_en]
+set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports scan_en]
+set_false_path -from [get_ports scan_en] -to [get_clocks pclk]
