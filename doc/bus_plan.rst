@@ -33,57 +33,67 @@ one, because nothing crosses a slice.
      - 1
    * - ``arb_credit``
      - 1
-     - egress output stage
-     - spine credit station
+     - ``u_egress.arb_credit_q``
+     - ``u_arbiter.credit_q``
      - none
      - as above
      - 1
    * - ``xbi_beat``
      - 128
-     - slice output register
+     - ``u_hol.xbi_beat_q``
      - XI (``u_crossbar.in_q``)
      - none
      - as above, around the keep-out for row 0
      - 1
    * - ``xbo_beat``, ``xbo_valid``
      - 129
-     - XO (``u_crossbar.out_q``)
-     - EI (``u_egress.station_q``)
+     - XO (``u_crossbar.out_q``, ``u_crossbar.out_valid_q``)
+     - EI (``u_egress.station_q``, ``u_egress.station_valid_q``)
      - none
      - as above
      - 1
    * - ``slot_start``
      - 1
-     - spine slot register
-     - slice slot station
+     - ``slot_start_q``
+     - ``slot_q``
      - none
      - as above
      - 1
    * - ``rst_n``
      - 1
-     - spine reset distribution register
-     - slice reset station
+     - ``u_reset.distribution_q``
+     - ``reset_q``
      - none
      - as above
      - 1, the same for every slice
    * - ``csr_*`` to the slice
      - 24
-     - spine register bus outputs
-     - slice register bus station
+     - ``u_csr_core.csr_valid_q``, ``u_csr_core.csr_write_q``,
+       ``u_csr_core.csr_sel_q``, ``u_csr_core.csr_addr_q``,
+       ``u_csr_core.csr_wdata_q``
+     - ``u_group_table.bus_valid_q``, ``u_group_table.bus_write_q``,
+       ``u_group_table.bus_sel_q``, ``u_group_table.bus_addr_q``,
+       ``u_group_table.bus_wdata_q``
      - none
      - as above
      - 1
    * - ``csr_rdata``
      - 16
-     - slice result register
-     - spine, sampled twelve cycles after ``csr_valid``
+     - ``u_group_table.rdata_q``
+     - ``u_csr_core.read_data_q``, sampled twelve cycles after
+       ``csr_valid``
      - none
      - as above
      - 1 (the sample point leaves eleven cycles of slack)
 
 Repeaters are placed by the flow's repair and counted per bus from the routed
-top. The north pair (``u_slice0`` and ``u_slice4``) passes the keep-out on
-either side on M5 and over it on M7.
+top by the bus-plan check. In run r06 they were, over all eight slices:
+``arb_req`` 121, ``arb_gnt`` 173, ``arb_credit`` 16, ``xbi_beat`` 2,298,
+``xbo_beat`` and ``xbo_valid`` 2,229, ``slot_start`` 12, ``rst_n`` 40,
+``csr_*`` 1,006 and ``csr_rdata`` 158. Most of them on the beat buses and
+the register bus are hold buffers at the fast corner. The north pair
+(``u_slice0`` and ``u_slice4``) passes the keep-out on either side on M5 and
+over it on M7.
 
 Timing budget of a bus
 ----------------------

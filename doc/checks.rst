@@ -1,0 +1,188 @@
+Project checks
+==============
+
+Ashford-MRE is signed off at two levels, the ``mre_slice`` partition and the
+``mre_top`` spine with its eight slices. The sign-off command covers most
+targets. The checks below cover the rest: they simulate the final netlists,
+compare the layout with the bus plan, and add up the figures that the two
+levels share. Each check reads the final files of both levels
+(``build/mre_slice/final/`` and ``build/mre_top/final/``), writes its work
+under ``build/checks/``, prints its progress and ends with one ``PASS`` or
+``FAIL`` line. A check fails when an input is missing or a line of it cannot
+be read.
+
+Checks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - What it measures
+     - Limit
+     - Target
+   * - Scan shift
+     - Traces every chain from its ``scan_in`` bit to its ``scan_out`` bit
+       through the SI pins (the slice's 2 chains, and the top's 19 with the
+       slices read as their netlists), then shifts a random pattern through
+       all chains at once in Verilator with ``scan_en`` and ``test_mode``
+       high. Each output must repeat its input after the chain's length,
+       inverted where the chain has an odd count of QN stages and inverters
+     - every chain shifts
+     - ``check-scan`` (``check-scan-slice``, ``check-scan-top``)
+   * - Outputs after reset
+     - Holds reset, then runs 300 (slice) or 400 (top) idle cycles in the
+       four-state simulator from an unknown start. ``core_rst_n``,
+       ``ingN_credit``, ``egrN_valid``, ``uc_sof``, ``pready`` and
+       ``pslverr`` at the top, and ``arb_req``, ``arb_credit``,
+       ``ing_credit`` and ``egr_valid`` at the slice, must be 0 or 1 in every
+       cycle after release
+     - no unknown control output
+     - ``check-reset-x`` (``check-reset-x-slice``, ``check-reset-x-top``)
+   * - Cell mix and clock tree
+     - SLVT and LVT share of the standard cells (taps, fill and macros
+       left out) and utilization from each level's final DEF. Clock
+       insertion delay (the mean latest arrival at the level's own flops)
+       and skew (latest less earliest arrival) of each clock at SS, from
+       the level's netlist and SPEF in ``sta``, with the slices as their
+       timing views at the top
+     - SLVT at most 25% of the cells per level. Utilization, insertion delay
+       and skew are reported, since the specification gives them no limit
+     - ``check-cell-mix``
+   * - IR drop of both levels
+     - Adds the static drop of the top and of the slice per rail, read from
+       the ir items of each level's sign-off report. A report made from
+       another DEF than the final one fails
+     - 3% per rail, the two levels together
+     - ``check-ir``
+   * - Bus plan
+     - Reads the bus table of the bus plan and compares each bus with the
+       top's DEF and the slice's: the pin count, the register at the slice
+       pin and at the spine end by instance name, stations and latency in
+       cycles per slice, repeaters per bus and slice, the routed layers
+       (M1 to M3 count as pin access) and the slice's pin layers, and that
+       no slice output is driven from a slice input (feedthrough)
+     - the bus plan
+     - ``check-bus-plan``
+   * - Fixed latencies
+     - Simulates the top with its slices in the four-state simulator, sends
+       one cell to egresses 0, 2 and 5, and notes the first cycle in which
+       each register of the slot timeline shows it: R, REQ, G, GP and the
+       updated R for the residue loop, and G, XI, XO, EI and the egress
+       buffer for the copy path. The register names are read from the
+       specification's table and found in the netlist
+     - residue 4 cycles, copy 6 cycles; both must also equal the cycles of
+       the slot timeline
+     - ``check-latency``
+   * - Flat timing
+     - Times the top with its eight slices flat in ``sta``, each level with
+       its own netlist and SPEF (the slices by ``read_spef -path``), in both
+       modes, for setup at SS and hold at SS and FF, and prints the worst
+       slacks and their endpoints next to each level's own, and the clock
+       arrival at each level's flops
+     - no negative slack
+     - ``check-flat-timing``
+   * - Flat timing script alone
+     - The same script on the slice alone, with the slice's own figures
+       beside it, so that a difference between the timer and the layout
+       tool shows
+     - no negative slack
+     - ``check-flat-timing-slice``
+
+``make checks`` runs all of them in turn and ends with one verdict.
+
+Inputs before the top is final
+------------------------------
+
+Until the top is routed, ``check-bus-plan`` reads the placed top, which
+``make check-placed-top`` writes as a netlist and DEF under
+``build/checks/placed_top/``. It judges the registers, stations, latency,
+repeaters and feedthroughs there, and fails on the layers, which need
+routing. ``check-latency`` simulates the synthesized top netlist with the
+final slices until the top's final netlist exists, and says so in its
+output. The synthesized netlist keeps the RTL register names. The other
+checks of the top fail until its final files exist. You can point them at
+the placed top to try them, for example::
+
+    make check-placed-top
+    make check-scan-top CHECK_TOP_NETLIST=build/checks/placed_top/mre_top.v
+
+The variables ``CHECK_SLICE_NETLIST``, ``CHECK_TOP_NETLIST``,
+``CHECK_TOP_DEF`` and the like in ``scripts/checks.mk`` name every input.
+The simulations and the timer run on the cores given by ``CHECK_CPUS``
+(three by default).
+
+Bad inputs
+----------
+
+``make test-checks`` runs every check on its good input, which must pass,
+and on each bad input of ``tests/cases/``, which must fail with a given
+line. A bad input is either a small file kept there or a script there that
+writes a faulty copy of a build product under ``build/checks/cases/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bad input
+     - Expected failure
+   * - Scan shift
+     - ``tie_scan_enable.py``: one scan flop's SE tied low
+     - a chain whose output does not repeat its input
+   * - Scan shift
+     - ``cut_chain.py``: one scan flop's SI tied low
+     - a chain that cannot be traced
+   * - Outputs after reset
+     - ``unreset_output.py``: the ``egr_valid`` register fed from an
+       undriven net
+     - ``egr_valid`` unknown
+   * - Cell mix
+     - ``slvt_swap.py``: every third cell of the slice DEF in SLVT
+     - SLVT over 25%
+   * - IR drop
+     - ``top_over.json``, ``top_unreadable.json``, and no top report
+     - VDD over 3%, an item that cannot be read, a missing report
+   * - Bus plan
+     - ``wrong_latency.rst``: a plan with a station and two cycles on
+       ``arb_req``
+     - a latency that differs from the plan
+   * - Fixed latencies
+     - ``add_station.py``: one more register on ``xbo_beat`` and
+       ``xbo_valid`` of ``u_slice2`` in a copy of the top netlist
+     - a copy latency that differs from the plan at egress 2
+   * - Fixed latencies
+     - ``add_station.py --depth 4``: four more registers there
+     - a copy latency over the limit at egress 2
+   * - Flat timing
+     - ``scale_spef.py``: the slice's capacitances and resistances ten
+       times over
+     - negative setup slack
+
+``slice_within.json`` and ``top_within.json`` are reports of the same form
+within the limit, on which the IR check must pass. Their figures are made
+up for the test.
+
+Not covered
+-----------
+
+* The scan check shifts only. It does not capture, and it does not test the
+  chains in the ``pclk`` domain at their own clock, since both clocks shift
+  as one.
+* The latency check follows one cell from ingress 0. The other ingresses
+  use the same registers of their own slices, and are not simulated.
+* The bus plan check takes pin access on M1 to M3 as free. It counts
+  repeaters but does not compare them with a number, since the plan gives
+  none.
+* The cell mix check has no limit for utilization, insertion delay and
+  skew. The skew it gives is the whole spread of arrivals, not the skew
+  between launching and capturing flops of a path.
+* ``sta`` and the layout tool's timer give different figures on the same
+  netlist and SPEF, by some picoseconds. The flat timing check judges by
+  ``sta`` alone.
+* In the flat run the port budgets count from the mean clock arrival over
+  the flops of both levels, because the constraints measure it on the
+  whole netlist. The top on its own counts its own flops only, so the port
+  paths of the two runs differ.
+* A bus whose ends the bus plan describes in words, without an instance
+  name, fails the bus plan check. The check prints the registers it found,
+  so that the plan can name them.

@@ -1,0 +1,201 @@
+# Project checks of the netlists and layouts
+
+CHECKS = build/checks
+CHECK_CPUS ?= 12-14
+CHECK_PIN = taskset -c $(CHECK_CPUS)
+VERILATOR ?= verilator
+STA ?= sta
+YOSYS ?= yosys
+SIM4 ?= tools/sim4.sh
+
+# Final files of both levels
+CHECK_SLICE ?= build/mre_slice/final
+CHECK_TOP ?= build/mre_top/final
+CHECK_SLICE_NETLIST ?= $(CHECK_SLICE)/mre_slice.v
+CHECK_SLICE_DEF ?= $(CHECK_SLICE)/mre_slice.def
+CHECK_SLICE_SPEF ?= $(CHECK_SLICE)/mre_slice.spef
+CHECK_SLICE_LEF ?= build/mre_slice/views/mre_slice.lef
+CHECK_TOP_NETLIST ?= $(CHECK_TOP)/mre_top.v
+CHECK_TOP_DEF ?= $(CHECK_TOP)/mre_top.def
+CHECK_TOP_SPEF ?= $(CHECK_TOP)/mre_top.spef
+CHECK_SLICES = u_slice0 u_slice1 u_slice2 u_slice3 u_slice4 u_slice5 u_slice6 u_slice7
+
+# The placed top stands in where a check can judge it before routing
+CHECK_PLACED_TOP = $(CHECKS)/placed_top
+CHECK_PLACED_DB = build/mre_top/orfs/results/asap7/mre_top/base/3_place.odb
+
+CHECK_CELL_MODELS = $(CHECKS)/cells/asap7_cells.v
+CHECK_SIM_MODELS = $(abspath $(CHECK_CELL_MODELS) tb/cells/ICGx1_ASAP7_75t_R.sv $(wildcard tb/macros/*.sv))
+
+.PHONY: checks check-scan check-scan-slice check-scan-top check-reset-x check-reset-x-slice check-reset-x-top \
+        check-cell-mix check-ir check-bus-plan check-latency check-flat-timing check-flat-timing-slice \
+        check-placed-top test-checks
+
+# Fail with a check's own prefix when an input is missing
+define require
+	@for file in $(2); do \
+	  if [ ! -e "$$file" ]; then echo "$(1): FAIL cannot run, $$file does not exist"; exit 1; fi; \
+	done
+endef
+
+# Run targets one after the other and close with one verdict
+define all_of
+	@status=0; for target in $(2); do $(MAKE) --no-print-directory $$target || status=1; done; \
+	if [ $$status -eq 0 ]; then echo "$(1): PASS"; else echo "$(1): FAIL"; fi; exit $$status
+endef
+
+checks:
+	$(call all_of,checks,check-scan check-reset-x check-cell-mix check-ir check-bus-plan check-latency check-flat-timing)
+
+# Cell models from Liberty, for both simulators
+$(CHECK_CELL_MODELS): scripts/cell_models.py scripts/netlist.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/cell_models.py --yosys $(YOSYS) --out $@
+
+# Netlist and DEF of the placed top
+check-placed-top: $(CHECK_PLACED_TOP)/mre_top.def
+
+$(CHECK_PLACED_TOP)/mre_top.def: $(CHECK_PLACED_DB) scripts/export_layout.tcl
+	@mkdir -p $(@D)
+	@LAYOUT=$< NETLIST=$(@D)/mre_top.v DEF=$@ $(CHECK_PIN) $(LAYOUT_TOOL) -exit scripts/export_layout.tcl > $(@D)/export.log 2>&1 \
+	  || (tail -20 $(@D)/export.log; exit 1)
+	@grep '^export_layout:' $(@D)/export.log
+
+# Scan shift through every chain
+SCAN_SLICE_WORK ?= $(CHECKS)/scan/mre_slice
+SCAN_TOP_WORK ?= $(CHECKS)/scan/mre_top
+
+check-scan:
+	$(call all_of,check-scan,check-scan-slice check-scan-top)
+
+check-scan-slice: $(CHECK_CELL_MODELS)
+	$(call scan_shift,mre_slice,slice_tb,$(CHECK_SLICE_NETLIST),$(SCAN_SLICE_WORK))
+
+check-scan-top: $(CHECK_CELL_MODELS)
+	$(call scan_shift,mre_top,top_tb,$(CHECK_SLICE_NETLIST) $(CHECK_TOP_NETLIST),$(SCAN_TOP_WORK))
+
+# Trace the chains of a level, build its testbench in Verilator and shift
+# a pattern through every chain: level, testbench, netlists, work folder
+define scan_shift
+	@echo "== scan shift, $(1)"
+	$(call require,scan_shift,$(3))
+	@mkdir -p $(4)
+	@$(PYTHON) scripts/scan_chains.py $(addprefix --netlist ,$(3)) --top $(1) --json $(4)/chains.json --plusargs $(4)/chains.args
+	@echo "scan_shift: building $(2) in Verilator, log in $(4)/build.log"
+	@rm -rf $(4)/obj
+	@$(CHECK_PIN) $(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ps/1ps --top-module $(2) \
+	  -j 3 --x-initial unique --x-assign unique -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
+	  -Itests/netlist --Mdir $(4)/obj -o $(2) $(CHECK_SIM_MODELS) $(3) tests/netlist/scan_shifter.sv tests/netlist/$(2).sv \
+	  > $(4)/build.log 2>&1 || (tail -20 $(4)/build.log; echo "scan_shift: FAIL $(1), the testbench does not build"; exit 1)
+	@$(4)/obj/$(2) +test=scan $$(cat $(4)/chains.args) +verilator+rand+reset+2 > $(4)/run.log 2>&1; \
+	  grep '^scan_shift:' $(4)/run.log || (tail -20 $(4)/run.log; echo "scan_shift: FAIL $(1), no result"); \
+	  grep -q '^scan_shift: PASS' $(4)/run.log
+endef
+
+# Control outputs known after reset, in the four-state simulator
+RESET_SLICE_WORK ?= $(CHECKS)/reset_x/mre_slice
+RESET_TOP_WORK ?= $(CHECKS)/reset_x/mre_top
+
+check-reset-x:
+	$(call all_of,check-reset-x,check-reset-x-slice check-reset-x-top)
+
+check-reset-x-slice: $(CHECK_CELL_MODELS)
+	$(call four_state,reset_x,mre_slice,slice_tb,$(CHECK_SLICE_NETLIST),$(RESET_SLICE_WORK),+test=reset)
+
+check-reset-x-top: $(CHECK_CELL_MODELS)
+	$(call four_state,reset_x,mre_top,top_tb,$(CHECK_SLICE_NETLIST) $(CHECK_TOP_NETLIST),$(RESET_TOP_WORK),+test=reset)
+
+# One four-state run of a netlist testbench: check, level, testbench,
+# netlists, work folder, plusargs
+define four_state
+	@echo "== $(1), $(2)"
+	$(call require,$(1),$(4))
+	@mkdir -p $(5)
+	@printf '%s\n' $(CHECK_SIM_MODELS) $(abspath $(4) tests/netlist/scan_shifter.sv tests/netlist/$(3).sv) \
+	  +incdir+$(abspath tests/netlist) +incdir+$(abspath $(5)) > $(5)/files.f
+	@echo "$(1): four-state run of $(3), log in $(5)/run.log"
+	@cd $(5) && $(CHECK_PIN) $(CURDIR)/$(SIM4) files.f $(3) 1ps/1ps $(6) > run.log 2>&1; \
+	  grep '^$(1):' run.log || (tail -20 run.log; echo "$(1): FAIL $(2), no result"); \
+	  grep -q '^$(1): PASS' run.log
+endef
+
+# Threshold mix, utilization and clock tree per level
+CELL_MIX_LEVELS ?= mre_slice mre_top
+CELL_MIX_WORK ?= $(CHECKS)/cell_mix
+CELL_MIX_mre_slice = $(CHECK_SLICE_DEF) $(CHECK_SLICE_NETLIST) $(CHECK_SLICE_SPEF) constraints/mre_slice_func.sdc
+CELL_MIX_mre_top = $(CHECK_TOP_DEF) $(CHECK_TOP_NETLIST) $(CHECK_TOP_SPEF) constraints/mre_top_func.sdc
+CHECK_SLICE_VIEW ?= build/mre_top/slice/mre_slice_ss.lib
+
+check-cell-mix:
+	@echo "== cell mix and clock tree, $(CELL_MIX_LEVELS)"
+	@$(PYTHON) scripts/cell_mix.py $(foreach level,$(CELL_MIX_LEVELS),--level $(level) $(CELL_MIX_$(level))) \
+	  --block mre_slice $(CHECK_SLICE_LEF) $(CHECK_SLICE_VIEW) --libs "$(call corner_libs,SS)" \
+	  --sta "$(CHECK_PIN) $(STA)" --out $(CELL_MIX_WORK)
+
+# Static IR drop of both levels added per rail
+IR_SLICE_REPORT ?= build/mre_slice/signoff/report.json
+IR_TOP_REPORT ?= build/mre_top/signoff/report.json
+IR_LAYOUTS ?= --slice-layout $(CHECK_SLICE_DEF) --top-layout $(CHECK_TOP_DEF)
+
+check-ir:
+	@echo "== IR drop, top and slice"
+	@$(PYTHON) scripts/ir_sum.py --slice $(IR_SLICE_REPORT) --top $(IR_TOP_REPORT) $(IR_LAYOUTS)
+
+# Bus plan against the routed top, or the placed top until it is routed
+BUS_PLAN ?= doc/bus_plan.rst
+BUS_TOP_DEF ?= $(if $(wildcard $(CHECK_TOP_DEF)),$(CHECK_TOP_DEF),$(CHECK_PLACED_TOP)/mre_top.def)
+
+check-bus-plan: $(if $(wildcard $(CHECK_TOP_DEF)),,$(CHECK_PLACED_TOP)/mre_top.def)
+	@echo "== bus plan, $(BUS_TOP_DEF)"
+	$(call require,bus_plan,$(BUS_TOP_DEF) $(CHECK_SLICE_DEF) $(CHECK_SLICE_LEF))
+	@$(PYTHON) scripts/bus_plan.py --plan $(BUS_PLAN) --top-def $(BUS_TOP_DEF) --slice-def $(CHECK_SLICE_DEF) \
+	  --slice-lef $(CHECK_SLICE_LEF)
+
+# Fixed latencies on the top with its slices. Until the top's final
+# netlist exists, the synthesized one stands in, whose registers carry
+# their RTL names.
+LATENCY_TOP_NETLIST ?= $(if $(wildcard $(CHECK_TOP_NETLIST)),$(CHECK_TOP_NETLIST),build/mre_top/synth/mre_top.v)
+LATENCY_WORK ?= $(CHECKS)/latency
+
+check-latency: $(CHECK_CELL_MODELS)
+	@echo "== latency, $(LATENCY_TOP_NETLIST) with $(CHECK_SLICE_NETLIST)"
+	@if [ "$(LATENCY_TOP_NETLIST)" != "$(CHECK_TOP_NETLIST)" ]; then \
+	  echo "latency: $(CHECK_TOP_NETLIST) does not exist, so $(LATENCY_TOP_NETLIST) stands in"; fi
+	$(call require,latency,$(CHECK_SLICE_NETLIST) $(LATENCY_TOP_NETLIST))
+	@mkdir -p $(LATENCY_WORK)
+	@$(PYTHON) scripts/latency.py --plan doc/plan.rst probes --netlist $(CHECK_SLICE_NETLIST) \
+	  --netlist $(LATENCY_TOP_NETLIST) --out $(LATENCY_WORK)/latency_probes.svh
+	@printf '%s\n' $(CHECK_SIM_MODELS) $(abspath $(CHECK_SLICE_NETLIST) $(LATENCY_TOP_NETLIST) tests/netlist/latency_tb.sv) \
+	  +incdir+$(abspath tests/netlist) +incdir+$(abspath $(LATENCY_WORK)) > $(LATENCY_WORK)/files.f
+	@echo "latency: four-state run of latency_tb, log in $(LATENCY_WORK)/run.log"
+	@cd $(LATENCY_WORK) && $(CHECK_PIN) $(CURDIR)/$(SIM4) files.f latency_tb 1ps/1ps > run.log 2>&1; \
+	  grep -E '^latency: (core|group|ingress)' run.log; true
+	@$(PYTHON) scripts/latency.py --plan doc/plan.rst judge --log $(LATENCY_WORK)/run.log \
+	  --netlists "$(LATENCY_TOP_NETLIST) with $(CHECK_SLICE_NETLIST)"
+
+# Flat timing of the top with its slices, from each level's netlist and SPEF
+FLAT_WORK ?= $(CHECKS)/flat_timing
+FLAT_ARGUMENTS = --ss-libs "$(call corner_libs,SS)" --ff-libs "$(call corner_libs,FF)" --sta "$(CHECK_PIN) $(STA)"
+
+check-flat-timing:
+	@echo "== flat timing, mre_top with its slices"
+	@$(PYTHON) scripts/flat_timing.py --top mre_top --netlist $(CHECK_SLICE_NETLIST) --netlist $(CHECK_TOP_NETLIST) \
+	  --top-spef $(CHECK_TOP_SPEF) --child-spef $(CHECK_SLICE_SPEF) --children $(CHECK_SLICES) \
+	  --mode func constraints/mre_top_func.sdc --mode shift constraints/mre_top_shift.sdc \
+	  --level mre_slice func $(CHECK_SLICE) --level mre_slice shift $(CHECK_SLICE) \
+	  --level mre_top func $(CHECK_TOP) --level mre_top shift $(CHECK_TOP) \
+	  $(FLAT_ARGUMENTS) --out $(FLAT_WORK)
+
+# The same script on the slice alone, which must give the slice's own figures
+FLAT_SLICE_WORK ?= $(CHECKS)/flat_timing_slice
+FLAT_SLICE_MODES ?= --mode func constraints/mre_slice_func.sdc --mode shift constraints/mre_slice_shift.sdc
+
+check-flat-timing-slice:
+	@echo "== flat timing, mre_slice alone"
+	@$(PYTHON) scripts/flat_timing.py --top mre_slice --netlist $(CHECK_SLICE_NETLIST) --top-spef $(CHECK_SLICE_SPEF) \
+	  $(FLAT_SLICE_MODES) --level mre_slice func $(CHECK_SLICE) --level mre_slice shift $(CHECK_SLICE) \
+	  $(FLAT_ARGUMENTS) --out $(FLAT_SLICE_WORK)
+
+# Every check on its good input and on its bad inputs
+test-checks: $(CHECK_CELL_MODELS)
+	@$(PYTHON) scripts/test_checks.py --make "$(MAKE) --no-print-directory" --work $(CHECKS)/cases

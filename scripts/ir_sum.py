@@ -1,0 +1,104 @@
+#!/usr/bin/env python3
+"""Static IR drop of the top and the slice added per rail"""
+
+import argparse
+import hashlib
+import json
+import re
+import sys
+
+LIMIT_PCT = 3.0
+ITEM = re.compile(r"^\s*(-?[\d.]+)\s*%")
+
+
+class DropError(Exception):
+    pass
+
+
+def digest(path):
+    hasher = hashlib.sha256()
+    with open(path, "rb") as file:
+        for block in iter(lambda: file.read(1 << 20), b""):
+            hasher.update(block)
+    return hasher.hexdigest()
+
+
+def rail_drops(path, layout):
+    """Drop per rail from the ir check of a sign-off report, in percent of the supply"""
+    try:
+        report = json.load(open(path))
+    except FileNotFoundError:
+        raise DropError(f"no sign-off report {path}")
+    except json.JSONDecodeError as error:
+        raise DropError(f"{path} is not JSON: {error}")
+    check = report.get("checks", {}).get("ir")
+    if not isinstance(check, dict) or not check.get("items"):
+        raise DropError(f"{path} has no ir items")
+    drops = {}
+    for item in check["items"]:
+        name = item.get("name", "")
+        if not name.startswith("drop/"):
+            continue
+        match = ITEM.match(item.get("text", ""))
+        if not match:
+            raise DropError(f"{path}: cannot read '{name}': '{item.get('text', '')}'")
+        drops[name[len("drop/"):]] = float(match.group(1))
+    if not drops:
+        raise DropError(f"{path} has no drop/ item under ir")
+    stale = None
+    if layout is not None:
+        recorded = report.get("inputs", {}).get(layout)
+        if recorded is None:
+            stale = f"{path} does not list {layout} among its inputs"
+        elif recorded != digest(layout):
+            stale = f"{path} was made from another {layout} than the one in the build"
+    return drops, stale
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--slice", required=True, help="the slice's sign-off report.json")
+    parser.add_argument("--top", required=True, help="the top's sign-off report.json")
+    parser.add_argument("--slice-layout", help="the slice DEF the report must have been made from")
+    parser.add_argument("--top-layout", help="the top DEF the report must have been made from")
+    args = parser.parse_args()
+
+    levels = {}
+    failures = 0
+    for name, path, layout in (("mre_slice", args.slice, args.slice_layout), ("mre_top", args.top, args.top_layout)):
+        print(f"ir_sum: reading {name} from {path}")
+        try:
+            levels[name], stale = rail_drops(path, layout)
+            print(f"ir_sum: {name} drops " + ", ".join(f"{rail} {drop:.2f}%" for rail, drop in sorted(levels[name].items())))
+            if stale:
+                print(f"ir_sum: FAIL {stale}")
+                failures += 1
+        except (DropError, OSError) as error:
+            print(f"ir_sum: FAIL {error}")
+            failures += 1
+    if len(levels) < 2:
+        print(f"ir_sum: FAIL {2 - len(levels)} of 2 reports cannot be read")
+        return 1
+
+    rails = sorted(set(levels["mre_slice"]) | set(levels["mre_top"]))
+    print(f"ir_sum: {'rail':<6} {'top %':>7} {'slice %':>8} {'sum %':>7} {'limit %':>8}")
+    for rail in rails:
+        top = levels["mre_top"].get(rail)
+        piece = levels["mre_slice"].get(rail)
+        if top is None or piece is None:
+            print(f"ir_sum: FAIL rail {rail} is in one report only")
+            failures += 1
+            continue
+        total = top + piece
+        verdict = "pass" if total <= LIMIT_PCT else "FAIL"
+        failures += verdict != "pass"
+        print(f"ir_sum: {rail:<6} {top:>7.2f} {piece:>8.2f} {total:>7.2f} {LIMIT_PCT:>8.2f}  {verdict}")
+    if failures:
+        print(f"ir_sum: FAIL {failures} findings: rails over {LIMIT_PCT}%, rails in one report only, or stale reports")
+        return 1
+    print(f"ir_sum: PASS every rail within {LIMIT_PCT}% of the supply, top and slice together")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
