@@ -33,7 +33,7 @@ FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQNx1_ASAP7_75t_L DFFHQNx1
         check-floorplan-slice test-check-floorplan test-check-layout clean-slice \
         cts-slice grt-slice route-slice final-slice views-slice picture-slice power-sources-slice signoff-slice
 
-all: place-slice $(if $(wildcard flow/mre_top/rules.mk),place-top)
+all: place-slice views-slice $(if $(wildcard flow/mre_top/rules.mk),place-top)
 
 # Synthesis
 synth-slice: $(SLICE)/synth/mre_slice.v
@@ -256,7 +256,8 @@ endef
 -include flow/mre_top/rules.mk
 
 # Sign-off of the top's constraints on its synthesized netlist, with the
-# views of the placed slice
+# slice's views (CI gives SLICE_VIEW_SOURCE=placed, since it places the
+# slice only)
 .PHONY: early-top ci
 early-top: $(TOP)/synth/mre_top.v
 	@echo "== signoff --early mre_top"

@@ -46,9 +46,9 @@ step check-layout-cases make test-check-layout
 
 # Specification, bench and mutants at both levels
 step signoff-top-function signoff_step build/ci/signoff_top_function \
-  signoff/mre_top.toml --only lock,design,bench,mutants
+  signoff/mre_top.toml --only lock,design,bench,coverage,mutants
 step signoff-slice-function signoff_step build/ci/signoff_slice_function \
-  signoff/mre_slice.toml --only lock,design,mutants
+  signoff/mre_slice.toml --only lock,design,coverage,mutants
 
 # Slice flow through placement, equivalence, early sign-off
 step place-slice make place-slice
@@ -57,7 +57,7 @@ step early-slice make early-slice
 step check-floorplan-slice make check-floorplan-slice
 
 # Top level: synthesis and early sign-off on its netlist
-step early-top make early-top
+step early-top make early-top SLICE_VIEW_SOURCE=placed
 
 echo "ci: failed steps: ${failed_steps[*]:-none}"
 echo "$passed passed, $failed failed"
