@@ -122,3 +122,35 @@ and is not built yet.
      - Lookups and table write-backs have fixed, separate cycles of the
        slot, the same in every slice.
      - Bench runs ``corereset`` and ``table``
+
+Results on the routed design
+----------------------------
+
+These were measured on the routed slice of run r05 and the routed top of
+run r06.
+
+.. list-table::
+   :header-rows: 1
+
+   * - No.
+     - Result
+   * - 1
+     - The bus-plan check finds no station on ``xbi_beat`` at any slice, and
+       the ``twoingress`` run passes.
+   * - 6
+     - Shift-mode timing passes at both levels in sign-off, with no
+       unclocked register, and the scan shift simulation passes through all
+       19 chains. Flat timing misses FF hold by 3.1 ps on one scan input
+       (listed in signoff/pending).
+   * - 7
+     - The slice's global route uses no edge of the layer reserve, and the
+       floorplan check passes.
+   * - 8
+     - The top's grid and IR checks pass with the grid fed only at the bump
+       sites.
+   * - 9
+     - The latency test on the final netlists measures 4 cycles for the
+       residue loop and 3 for the copy path; the bus-plan check gives
+       ``slot_start`` a latency of one cycle at every slice.
+   * - 10
+     - Every slice pin is on M4 (floorplan check and bus-plan check).

@@ -70,3 +70,13 @@ file.
      - none in the reserve
      - 0, 0
      - 16,062 placed, 53.06%
+   * - r06
+     - ``648b2d6``
+     - ``mre_top``
+     - GDS, whole sign-off, flat timing
+     - +54.1 (top), +70.2 (flat)
+     - 0
+     - +9.0 (top, FF), -3.1 (flat, FF)
+     - none
+     - 0 router markers; deck see record
+     - 17,824 placed, 72.5%
