@@ -22,8 +22,8 @@ set trunk_start 4.0
 set trunk_step 60.0
 
 # Place the clk trunk up the spine's axis, from the south pin to the
-# centre, one BUFx12f every 60 um at most. Each buffer goes in after the
-# last, so the final one drives every sink.
+# centre, one BUFx12f every 60 um at most. Each buffer goes in between the
+# last one and the sinks, whose net keeps its name.
 set net [[$block findBTerm clk] getNet]
 set segments [expr {int(ceil(($trunk_end - $trunk_start) / $trunk_step))}]
 set trunk {}
@@ -35,7 +35,7 @@ for {set index 0} {$index <= $segments} {incr index} {
   set net [[$inst findITerm Y] getNet]
   $net setSigType CLOCK
   lappend trunk $inst
-  puts [format "clock trunk: %s at (%.2f, %.2f) drives %s" [$inst getName] $axis $y [$net getName]]
+  puts [format "clock trunk: %s at (%.2f, %.2f)" [$inst getName] $axis $y]
 }
 set_dont_touch [get_cells [lmap inst $trunk { $inst getName }]]
 

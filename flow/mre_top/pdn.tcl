@@ -25,12 +25,16 @@ add_pdn_stripe -grid top -layer M9 -width 1.6 -pitch 50.0 -offset $first_strap -
 puts [format "pdn: M9 VSS from x %.3f and VDD from x %.3f, each 50 um apart, axis at %.3f" \
   $first_strap [expr {$first_strap + 25.0}] $axis]
 
-# Vias: rails to M5, and stacks from M5 to M8 with nothing on M6 and M7
+# Vias: rails to M5, and stacks from M5 to M8 with nothing on M6 and M7.
+# Each stack is held to six rows and six columns of cuts. A full 1.6 um
+# strap crossing left M6 pads 1.57 um tall, over the deck's 640 nm for a
+# horizontal layer, and seven columns left M7 pads 512 nm wide, an even
+# multiple of M7's minimum width, which the deck bars too.
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
-add_pdn_connect -grid top -layers {M5 M8} -cut_pitch {0.08 0.08}
+add_pdn_connect -grid top -layers {M5 M8} -cut_pitch {0.08 0.08} -max_rows 6 -max_columns 6
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # Slices: their M5 straps meet the top's M8 by the same stacks
 define_pdn_grid -name slices -voltage_domains CORE -macro -cells mre_slice -halo 0
-add_pdn_connect -grid slices -layers {M5 M8} -cut_pitch {0.08 0.08}
+add_pdn_connect -grid slices -layers {M5 M8} -cut_pitch {0.08 0.08} -max_rows 6 -max_columns 6
