@@ -64,7 +64,7 @@ $(error SLICE_VIEW_SOURCE is routed, placed or provisional, not $(SLICE_VIEW_SOU
 endif
 
 .PHONY: slice-views-top synth-top floorplan-top place-top timing-top clean-top \
-        cts-top grt-top route-top final-top picture-top bumps-top signoff-top
+        cts-top grt-top route-top eco-top final-top picture-top bumps-top signoff-top
 
 # Slice abstract, timing views and GDS for the top
 slice-views-top: $(TOP_SLICE)/mre_slice.lef
@@ -252,11 +252,22 @@ $(TOP)/route/mre_top.def: $(TOP)/grt/mre_top.def
 	@grep -E 'DRT-0199|ANT-0002|Number of violations' $(@D)/orfs.log | tail -3
 	$(call top_stage,5_route,$(@D),extraction,route)
 
+# Hold repair on the routed database, which restarts from the routed stage
+eco-top: $(TOP)/eco/mre_top.def
+
+$(TOP)/eco/mre_top.def: $(TOP)/route/mre_top.def flow/mre_top/eco.tcl
+	@echo "== eco mre_top"
+	@mkdir -p $(@D)
+	@$(TOP_ORFS_ROUTED) run RUN_SCRIPT=$(TOP_FLOW)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco ECO_INPUT=$(CURDIR)/$(TOP)/route/mre_top.odb \
+	  > $(@D)/orfs.log 2>&1 || (tail -30 $(@D)/orfs.log; exit 1)
+	@grep -E '^worst slack|RSZ-[0-9]+|DRT-0199' $(@D)/orfs.log | tail -8
+	$(call top_stage,5_route,$(@D),extraction,eco)
+
 # Final database, extraction, GDS with the slices' GDS merged in; sign-off
 # reads the DEF and GDS from here
 final-top: $(TOP)/final/mre_top.def
 
-$(TOP)/final/mre_top.def: $(TOP)/route/mre_top.def
+$(TOP)/final/mre_top.def: $(TOP)/eco/mre_top.def
 	@echo "== final mre_top"
 	@mkdir -p $(@D)/check
 	@$(TOP_ORFS_ROUTED) do-finish do-gds > $(@D)/orfs.log 2>&1 || (tail -30 $(@D)/orfs.log; exit 1)
@@ -300,4 +311,4 @@ signoff-top: $(TOP)/final/mre_top.def
 
 clean-top:
 	rm -rf $(TOP)/slice $(TOP)/slice_stub $(TOP)/synth $(TOP)/floorplan $(TOP)/place $(TOP)/orfs \
-	  $(TOP)/cts $(TOP)/grt $(TOP)/route $(TOP)/final $(TOP)/pictures $(TOP)/signoff
+	  $(TOP)/cts $(TOP)/grt $(TOP)/route $(TOP)/eco $(TOP)/final $(TOP)/pictures $(TOP)/signoff
