@@ -52,7 +52,7 @@
       "+test=backtoback",
       "+test=headwait",
       "+test=unicast",
-      "+test=twoingress",
+      "+test=twoingress +ram_flip=u_payload0,u_payload1,u_check@24",
       "+test=table",
       "+test=errors",
       "+test=emptygroup",

@@ -289,6 +289,14 @@ module mre_tb;
   int exp_corr [PORTS];
   int exp_uncorr [PORTS];
 
+  // SRAM bit flips of the models (+ram_flip), one width per entry. Each RAM
+  // gets 32 flips beyond one per bit, because writes made before reset from
+  // a random start at gate level also step the flipped bit.
+  localparam int FLIP_MARGIN = 32;
+
+  string flip_list = "";
+  int    flip_bits [$];
+
   // Traffic generator
   bit         traffic_on = 1'b0;
   logic [7:0] traffic_mask = 8'hFF;
@@ -378,6 +386,9 @@ module mre_tb;
     end else begin
       cell_map[index] = table_value[group];
     end
+    // With SRAM bit flips every stored cell carries one correctable error
+    if (flip_bits.size() > 0)
+      exp_corr[port]++;
     if (cell_drop[index])
       return;
     expected = cell_map[index] | (cell_either[index] ? cell_other_map[index] : 8'h00);
@@ -2717,6 +2728,77 @@ module mre_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // SRAM bit flips: with +ram_flip the cell store models flip one bit of
+  // every cell they store, and a last phase sends enough cells for each
+  // listed RAM to step its flip through all its bits
+
+  // Read the widths of the list, the widest cell store word where none is given
+  function automatic void read_flip_list();
+    string entry;
+    int start;
+    int at;
+    flip_bits.delete();
+    if (!$value$plusargs("ram_flip=%s", flip_list))
+      return;
+    start = 0;
+    for (int i = 0; i <= flip_list.len(); i++) begin
+      if (i < flip_list.len() && flip_list[i] != ",")
+        continue;
+      entry = flip_list.substr(start, i - 1);
+      start = i + 1;
+      at = -1;
+      for (int j = 0; j < entry.len(); j++)
+        if (entry[j] == "@")
+          at = j;
+      flip_bits.push_back(at >= 0 ? entry.substr(at + 1, entry.len() - 1).atoi() : 256);
+    end
+  endfunction
+
+  // The store writes the cells of an ingress at consecutive addresses from
+  // 0 after reset, so the bench knows which RAM flips each cell
+  task automatic flip_sweep();
+    int groups [PORTS];
+    int flips [PORTS][$];
+    int cells;
+    int entry;
+    bit more;
+    wait_entered(4000, "cells before the SRAM bit flips");
+    progress($sformatf("SRAM bit flips, %0d entries (%s)", flip_bits.size(), flip_list));
+    /* verilator unroll_disable */
+    for (int e = 0; e < PORTS; e++) begin
+      groups[e] = pick_group();
+      table_write(groups[e], 8'h01 << e);
+    end
+
+    // Size the sweep
+    for (int p = 0; p < PORTS; p++)
+      for (int k = 0; k < flip_bits.size(); k++)
+        flips[p].push_back(0);
+    cells = 0;
+    do begin
+      for (int p = 0; p < PORTS; p++) begin
+        entry = (up_entered[p] + cells) % STORE_CELLS % flip_bits.size();
+        flips[p][entry] = flips[p][entry] + 1;
+      end
+      cells++;
+      more = 1'b0;
+      for (int p = 0; p < PORTS; p++)
+        for (int k = 0; k < flip_bits.size(); k++)
+          if (flips[p][k] < flip_bits[k] + FLIP_MARGIN)
+            more = 1'b1;
+    end while (more);
+
+    // Send fanout-1 cells, a permutation of egresses in each round
+    progress($sformatf("%0d cells from every ingress", cells));
+    wait_cycles(1);
+    for (int k = 0; k < cells; k++)
+      for (int p = 0; p < PORTS; p++)
+        void'(send_cell(p, groups[(p + k) % PORTS], random_range(0, 3)));
+    wait_delivered(20 * cells + 4000, "SRAM bit flips");
+    check_counters("SRAM bit flips");
+  endtask
+
+  // ------------------------------------------------------------------
 
   initial begin
     int seed;
@@ -2747,6 +2829,7 @@ module mre_tb;
       ds_drain_pct[p] = 100;
       ds_credit_interval[p] = 1;
     end
+    read_flip_list();
     $display("mre_tb: run %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
     case (test_name)
       "workload":   test_workload();
@@ -2763,6 +2846,8 @@ module mre_tb;
       "apbreset":   test_apbreset();
       default:      fail($sformatf("no run named %s", test_name));
     endcase
+    if (flip_bits.size() > 0)
+      flip_sweep();
     drain(test_name);
     finish_run();
   end
