@@ -127,7 +127,7 @@ Results on the routed design
 ----------------------------
 
 These were measured on the routed slice of run r05 and the routed top of
-run r06.
+run r07.
 
 .. list-table::
    :header-rows: 1
@@ -140,8 +140,8 @@ run r06.
    * - 6
      - Shift-mode timing passes at both levels in sign-off, with no
        unclocked register, and the scan shift simulation passes through all
-       19 chains. Flat timing misses FF hold by 3.1 ps on one scan input
-       (listed in signoff/pending).
+       19 chains. Flat timing of both levels meets hold in shift mode
+       (+3.4 ps at FF, at the scan input of a spine register).
    * - 7
      - The slice's global route uses no edge of the layer reserve, and the
        floorplan check passes.
