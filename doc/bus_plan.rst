@@ -87,10 +87,10 @@ one, because nothing crosses a slice.
      - 1 (the sample point leaves eleven cycles of slack)
 
 Repeaters are placed by the flow's repair and counted per bus from the routed
-top by the bus-plan check. In run r06 they were, over all eight slices:
-``arb_req`` 121, ``arb_gnt`` 173, ``arb_credit`` 16, ``xbi_beat`` 2,298,
-``xbo_beat`` and ``xbo_valid`` 2,229, ``slot_start`` 12, ``rst_n`` 40,
-``csr_*`` 1,006 and ``csr_rdata`` 158. Most of them on the beat buses and
+top by the bus-plan check. In run r07 they were, over all eight slices:
+``arb_req`` 98, ``arb_gnt`` 180, ``arb_credit`` 15, ``xbi_beat`` 1,473,
+``xbo_beat`` and ``xbo_valid`` 2,241, ``slot_start`` 11, ``rst_n`` 42,
+``csr_*`` 1,016 and ``csr_rdata`` 158. Most of them on the beat buses and
 the register bus are hold buffers at the fast corner. The north pair
 (``u_slice0`` and ``u_slice4``) passes the keep-out on either side on M5 and
 over it on M7.

@@ -81,12 +81,12 @@ file.
      - 0 router markers; deck see record
      - 17,824 placed, 72.5%
    * - r07
-     - ``645d349``, flow of ``3c766a5``
+     - ``645d349`` and ``ee46ad6``, flow of ``3c766a5``
      - ``mre_top`` (and ``mre_slice`` again)
-     - GDS, hold ECO, whole sign-off of both levels, flat timing
-     - +66.4 (top), +81.0 (flat)
+     - GDS, hold ECO, whole sign-off of both levels (PASS), flat timing
+     - +76.6 (top), +81.0 (flat)
      - 0
      - +5.2 (top, FF), +3.4 (flat, FF)
      - none short of tracks
-     - 0 router markers; deck see record
+     - 0 router markers, 0 judged deck markers
      - 17,701 final, 72.5%

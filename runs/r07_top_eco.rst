@@ -148,6 +148,32 @@ Slice, ``signoff run signoff/mre_slice.toml --record``, commit ``645d349``::
   PASS  coverage     3 of 3 items passed
   SIGNOFF PASS mre_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
 
+Top, ``signoff run signoff/mre_top.toml --record`` on commit ``645d349``:
+every check passed, DRC included, and the run failed only on the two
+pending rows of r06 (``levels`` and ``record``), under which nothing failed
+any more. The rows were removed and the figures recorded (commit
+``ee46ad6``). The same layout then ran whole again without ``--record``,
+eight threads, 54 minutes::
+
+  PASS  slack        36 of 36 items passed
+  PASS  clocks       16 of 16 items passed
+  PASS  routing      6 of 6 items passed
+  PASS  lvs          7 of 7 items passed
+  PASS  ir           2 of 2 items passed
+  PASS  mutants      2 of 2 items passed
+  PASS  drc          3 of 3 items passed
+          note: the deck ran on 342 of the die's 1710 windows; --seed draws others
+          note: 131086 markers lie in 16 rules that stock blocks break too, and are not judged
+  PASS  levels       1 of 1 items passed
+  PASS  record       16 of 16 items passed
+  SIGNOFF PASS mre_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Its figures: setup slack +76.6 ps, hold slack +5.2 ps, IR drop 1.86% (VDD)
+and 1.72% (VSS) against 2.25%, 160.4 mW at TT on the workload, coverage
+97.3% of lines and 99.5% of branches, mutants 29 of 30 and 20 of 20. The
+survivor is described in tb/README.rst, Known weaknesses. The deck checks a
+sample of windows, so the other 1,368 windows of the die were not run.
+
 Project checks on the same build
 --------------------------------
 
@@ -166,5 +192,10 @@ Project checks on the same build
      - residue 4 cycles, copy 3 cycles
    * - Bus plan against the routed top
      - 9 buses as planned, 0 findings
+   * - Summed IR drop
+     - 2.41% (VDD) and 2.23% (VSS), top and slice together, against 3%
    * - Flat timing
      - passes in both modes (table above)
+
+Not checked: the IR drop of the mirrored slices on their own, since the
+slice's run feeds the master at the via stacks of ``u_slice0``.

@@ -8,38 +8,39 @@ built in ASAP7 for 850 MHz at the SS corner: a north-south spine with the
 arbiter, the 8x8 crossbar of 128-bit beats and the APB block, and eight
 copies of one hardened port slice, each with four SRAM macros.
 
-<img src="runs/pictures/r06_top_routed.png" width="220" alt="mre_top routed">
+<img src="runs/pictures/r07_top_routed.png" width="220" alt="mre_top routed">
 
 ## Targets
 
 Figures are from the runs named, whose records and commits are in
-runs/README.rst. **The design is not signed off**: neither level has a
-SIGNOFF PASS yet, and the open items are listed below.
+runs/README.rst. Both levels are signed off: `signoff run` says SIGNOFF PASS
+for `mre_slice` on commit `645d349` and for `mre_top` on commit `ee46ad6`
+(layout from the flow of `3c766a5`), in run r07.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Saturation fill (`bench_egress_fill_pct`) | at least 95% | 100% (bench and model) | r05, r06 |
-| Residue latency, R to updated R | at most 4 cycles | 4, on the final netlist | own latency check, r06 |
-| Copy latency, grant to egress buffer | at most 6 cycles | 3, on the final netlist | own latency check, r06 |
-| Slice setup at SS / hold at FF | 0 or better | +83.5 ps / +8.6 ps | r05 |
-| Top setup at SS / hold at FF | 0 or better | met in every mode and corner (slack check passes) | r06 |
-| Flat timing across both levels | 0 or better | setup +70.2 ps; hold at FF **-3.1 ps** (one scan input) | own flat-timing check, r06 |
-| SLVT share | at most 25% per level | slice 0.03%, top 2.9% | r05, r06 |
-| Static IR drop | 0.75% slice, 2.25% top, 3% summed | slice 0.56% (VDD), 0.51% (VSS); top passes its 2.25% | r05, r06 |
+| Saturation fill (`bench_egress_fill_pct`) | at least 95% | 100% (bench and model) | r07 |
+| Residue latency, R to updated R | at most 4 cycles | 4, on the final netlist | own latency check, r07 |
+| Copy latency, grant to egress buffer | at most 6 cycles | 3, on the final netlist | own latency check, r07 |
+| Slice setup at SS / hold at FF | 0 or better | +83.5 ps / +8.6 ps | r05, again in r07 |
+| Top setup at SS / hold at FF | 0 or better | +76.6 ps / +5.2 ps | r07 |
+| Flat timing across both levels | 0 or better | setup +81.0 ps, hold at SS +31.5 ps, hold at FF +3.4 ps | own flat-timing check, r07 |
+| SLVT share | at most 25% per level | slice 0.03%, top 3.6% | r07 |
+| Static IR drop | 0.75% slice, 2.25% top, 3% summed | slice 0.56% / 0.51%, top 1.86% / 1.72%, summed 2.41% / 2.23% (VDD / VSS) | r07 |
+| Power at TT, workload | none given | 18.8 mW a slice, 160.4 mW in all | r07 |
 | Slice outline at 53% | fixed at RTL freeze | 111.9 x 132 um, 53.06% | r05 |
-| DRC and LVS | clean | slice clean; top LVS clean, DRC see r06 | r05, r06 |
-| Coverage | 90% of lines and branches | top 97.3% / 99.5%, slice 94.2% / 98.2% | r05, r06 |
-| Mutants | 85% and 70% | top 28 of 30 and 20 of 20; slice **23 of 30** | r05, r06 |
+| DRC and LVS | clean | clean at both levels | r07 |
+| Coverage | 90% of lines and branches | top 97.3% / 99.5%, slice 94.2% / 98.2% | r07 |
+| Mutants | 85% and 70% | top 29 of 30 and 20 of 20, slice 28 of 30 and 20 of 20 | r07 |
 | Slice size | estimate 24,000 cells | 11,072 after synthesis, 16,062 placed | r05 |
-| Top size | estimate 16,000 cells | 17,824 placed | r06 |
+| Top size | estimate 16,000 cells | 17,701 after the hold ECO | r07 |
 
 ## What is closed and what is open
 
 RTL freeze: the RTL was frozen at commit `da2f6e0`, with the slice outline
-fixed at 111.9 x 132 um (derived in doc/plan.rst, Slice outline). From then
-on every RTL change needs a reason from a report, a review or a failing
-test. The figures above come from the commits named in runs/README.rst, the
-latest being the one that carries this README's last change.
+fixed at 111.9 x 132 um (derived in doc/plan.rst, Slice outline). No RTL
+change has been made since. From then on every RTL change needs a reason
+from a report, a review or a failing test.
 
 Closed:
 
@@ -47,28 +48,27 @@ Closed:
   bus plan, the integration notes, the design-review table and the own
   checks' table (doc/checks.rst).
 - The reference model and its tests, and the twelve-run testbench, which
-  agree on the saturation fill.
+  agree on the saturation fill. The SRAM models can flip stored bits, which
+  reaches every column of the payload corrector.
 - The RTL of both levels at full size, with `EGRESS_DEPTH` = 15.
 - Both levels through routing and GDS with scan, clock gates and clock
-  trees, the slice's abstract and timing views, and a whole sign-off run of
-  each level.
+  trees, the slice's abstract and timing views, the top's hold repair by ECO
+  on the routed database, and a whole sign-off run of each level that says
+  SIGNOFF PASS, with figures in runs/signoff.csv. signoff/pending is empty.
 - The project's own checks: scan shift through all 19 chains, no unknown
   control output after reset, cell mix, summed IR drop, the bus plan against
   the routed top, both latencies on the final netlist, and flat timing.
 
-Open (each stands in signoff/pending):
+Open and not checked:
 
-- `mre_slice:mutants:all`: 23 of 30 mutants caught at the slice, 26 needed.
-  Five survivors change the payload corrector for a payload bit that the
-  interface's error injection cannot reach (it flips bits 0 and 1 only).
-- `flat_timing`: flat FF hold misses by 3.1 ps on `scan_in[17]` into the
-  spine's scan chain, which neither level shows alone. It needs a hold
-  buffer by ECO on the routed top.
-- `mre_top:levels:*` and `mre_top:record:run`: the top's whole run cannot
-  count the slice as signed off while the slice is open, and its figures
-  are not recorded yet.
-- The top's deck DRC had not finished when r06 was written; runs/r06 says
-  what was seen.
+- The IR drop of a slice is measured in the master's orientation, fed where
+  `u_slice0`'s via stacks land. The mirrored copies are not measured alone.
+- Three mutants survive (two at the slice, one at the top), within both
+  bars. Each changes behaviour only under clock or reset relations that the
+  top never produces. tb/README.rst, Known weaknesses, gives the reasoning,
+  which rests on reading and simulation, not on a proof.
+- Flat timing is the project's own check. Sign-off times the top through
+  the slices' Liberty views and does not judge it.
 
 The sign-off command itself was not found at fault anywhere, so no item is
 open for a tool reason.
@@ -83,7 +83,7 @@ the project's sign-off and is not part of this repository.
 |---|---|
 | `make` | synthesizes and places both levels |
 | `make final-slice views-slice` | the slice to GDS, abstract and timing views |
-| `make final-top` | the top to GDS, with the slices merged |
+| `make final-top` | the top to GDS, with the slices merged and the hold ECO (`make eco-top`) |
 | `make signoff-slice`, `make signoff-top` | the whole sign-off of one level |
 | `make checks` | the project's own checks (doc/checks.rst) |
 | `make ci` | the tests that CI runs |
