@@ -29,11 +29,21 @@ SLICE_STAGE_SCRIPTS = flow/common/stage_timing.tcl flow/common/check_layout.tcl 
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQNx1_ASAP7_75t_L DFFHQNx1_ASAP7_75t_SL \
                 DFFHQNx2* DFFHQNx3* DFFHQx4* DFFL* DFFASRHQN* DHL* DLL*
 
-.PHONY: all synth-slice floorplan-slice place-slice timing-slice equiv-slice early-slice \
+.PHONY: all results synth-slice floorplan-slice place-slice timing-slice equiv-slice early-slice \
         check-floorplan-slice test-check-floorplan test-check-layout clean-slice \
         cts-slice grt-slice route-slice final-slice views-slice picture-slice power-sources-slice signoff-slice
 
 all: place-slice views-slice $(if $(wildcard flow/mre_top/rules.mk),place-top)
+
+# Every result from the committed files: both layouts and pictures, the
+# slice's whole sign-off before the top's, which reads its verdict, and the
+# own checks
+results:
+	$(MAKE) final-slice views-slice picture-slice
+	$(MAKE) final-top picture-top
+	$(MAKE) signoff-slice
+	$(MAKE) signoff-top
+	$(MAKE) checks
 
 # Synthesis
 synth-slice: $(SLICE)/synth/mre_slice.v

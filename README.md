@@ -86,6 +86,7 @@ the project's sign-off and is not part of this repository.
 | `make final-top` | the top to GDS, with the slices merged and the hold ECO (`make eco-top`) |
 | `make signoff-slice`, `make signoff-top` | the whole sign-off of one level |
 | `make checks` | the project's own checks (doc/checks.rst) |
+| `make results` | every result in turn: both layouts, both whole sign-off runs, the own checks (about three hours) |
 | `make ci` | the tests that CI runs |
 
 Make `build/` a link to a folder outside the checkout before the first run,
