@@ -120,6 +120,49 @@ endpoints, and detailed routing ended with 0 markers.
      - 16,518
      - 17,701
 
+On the final layout, the flat figures against each level's own, as the
+flat-timing check prints them (worst slack in ps, the levels from their own
+final timing):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Check
+     - Flat
+     - Slice alone
+     - Top alone
+   * - ``func``
+     - setup SS
+     - +81.0
+     - +74.2
+     - +66.4
+   * - ``func``
+     - hold SS
+     - +31.5
+     - +31.5
+     - +33.1
+   * - ``func``
+     - hold FF
+     - +3.4
+     - +9.6
+     - +5.2
+   * - ``shift``
+     - setup SS
+     - +3993.3
+     - +4517.9
+     - +3999.8
+   * - ``shift``
+     - hold SS
+     - +31.5
+     - +31.5
+     - +26.2
+   * - ``shift``
+     - hold FF
+     - +3.4
+     - +9.6
+     - +5.2
+
 Flat timing is now worst at FF hold into the scan input of
 ``u_arbiter.grant_q[28]`` (+3.4 ps), and at SS setup on a slice's egress
 buffer scan input (+81.0 ps).
