@@ -51,8 +51,13 @@ Checks
      - ``check-cell-mix``
    * - IR drop of both levels
      - Adds the static drop of the top and of the slice per rail, read from
-       the ir items of each level's sign-off report. A report made from
-       another DEF than the final one fails
+       the ir items of each level's sign-off report. The slice's own run
+       feeds the master where the top's via stacks land on ``u_slice0``;
+       the slice's ir check runs once more for each of the other seven
+       copies (``ir-copies``), fed where the stacks land on that copy as
+       it sits in the top, four of them upside down, and the worst slice
+       report of each rail is added. A report made from another DEF than
+       the final one, or a drop that failed its own level's limit, fails
      - 3% per rail, the two levels together
      - ``check-ir``
    * - Bus plan
@@ -140,8 +145,10 @@ writes a faulty copy of a build product under ``build/checks/cases/``.
      - ``slvt_swap.py``: every third cell of the slice DEF in SLVT
      - SLVT over 25%
    * - IR drop
-     - ``top_over.json``, ``top_unreadable.json``, and no top report
-     - VDD over 3%, an item that cannot be read, a missing report
+     - ``top_over.json``, ``top_unreadable.json``, ``slice_copy_high.json``,
+       ``slice_copy_failed.json``, and no top report
+     - VDD over 3%, an item that cannot be read, a copy whose drop takes
+       the sum over 3%, a copy that failed its own limit, a missing report
    * - Bus plan
      - ``wrong_latency.rst``: a plan with a station and two cycles on
        ``arb_req``

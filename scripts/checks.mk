@@ -29,7 +29,7 @@ CHECK_SIM_MODELS = $(abspath $(CHECK_CELL_MODELS) tb/cells/ICGx1_ASAP7_75t_R.sv 
 
 .PHONY: checks check-scan check-scan-slice check-scan-top check-reset-x check-reset-x-slice check-reset-x-top \
         check-cell-mix check-ir check-bus-plan check-latency check-flat-timing check-flat-timing-slice \
-        check-placed-top test-checks
+        check-placed-top test-checks ir-copies
 
 # Fail with a check's own prefix when an input is missing
 define require
@@ -132,14 +132,40 @@ check-cell-mix:
 	  --block mre_slice $(CHECK_SLICE_LEF) $(CHECK_SLICE_VIEW) --libs "$(call corner_libs,SS)" \
 	  --sta "$(CHECK_PIN) $(STA)" --out $(CELL_MIX_WORK)
 
-# Static IR drop of both levels added per rail
-IR_SLICE_REPORT ?= build/mre_slice/signoff/report.json
+# Static IR drop of both levels added per rail. The slice's own run feeds
+# the master where the top's via stacks land on u_slice0; each other copy
+# sits at another height, four of them upside down, so the slice's ir check
+# runs once more for each, fed where the stacks land on that copy.
+IR_COPIES ?= $(filter-out u_slice0,$(CHECK_SLICES))
+IR_COPY_WORK ?= $(CHECKS)/ir_copies
+IR_COPY_REPORTS = $(foreach copy,$(IR_COPIES),$(IR_COPY_WORK)/$(copy)/report.json)
+IR_SLICE_REPORTS ?= build/mre_slice/signoff/report.json $(IR_COPY_REPORTS)
 IR_TOP_REPORT ?= build/mre_top/signoff/report.json
 IR_LAYOUTS ?= --slice-layout $(CHECK_SLICE_DEF) --top-layout $(CHECK_TOP_DEF)
+IR_COPY_THREADS ?= 2
+
+IR_COPY_JOBS ?= 3
 
 check-ir:
+	$(if $(filter $(IR_COPY_WORK)/%,$(IR_SLICE_REPORTS)),@$(MAKE) --no-print-directory -j $(IR_COPY_JOBS) ir-copies)
 	@echo "== IR drop, top and slice"
-	@$(PYTHON) scripts/ir_sum.py --slice $(IR_SLICE_REPORT) --top $(IR_TOP_REPORT) $(IR_LAYOUTS)
+	@$(PYTHON) scripts/ir_sum.py $(addprefix --slice ,$(IR_SLICE_REPORTS)) --top $(IR_TOP_REPORT) $(IR_LAYOUTS)
+
+# The slice's ir check once per copy; its verdict is read by check-ir, so a
+# copy over the slice's limit does not stop make here
+ir-copies: $(IR_COPY_REPORTS)
+
+$(IR_COPY_WORK)/%/report.json: $(CHECK_SLICE_DEF) $(CHECK_TOP_DEF) signoff/mre_slice.toml flow/mre_slice/power_sources.py
+	@mkdir -p $(IR_COPY_WORK)
+	@$(PYTHON) flow/mre_slice/power_sources.py --def $(CHECK_SLICE_DEF) --top-def $(CHECK_TOP_DEF) --copy $* \
+	  --toml signoff/mre_slice.toml --out $(IR_COPY_WORK)/$*.toml \
+	  --comment "Slice ir check fed as $* sits in the top, written by flow/mre_slice/power_sources.py" 2> $(IR_COPY_WORK)/$*.sources.log \
+	  || (cat $(IR_COPY_WORK)/$*.sources.log; echo "ir_copies: FAIL $*, no feed points"; exit 1)
+	@echo "ir_copies: $$(head -1 $(IR_COPY_WORK)/$*.sources.log | sed 's/^power_sources: //'), log in $(@D)"
+	@rm -f $@
+	@$(SIGNOFF) run $(IR_COPY_WORK)/$*.toml --only ir -j $(IR_COPY_THREADS) --out $(@D) > $(IR_COPY_WORK)/$*.log 2>&1 || true
+	@test -s $@ || (tail -20 $(IR_COPY_WORK)/$*.log; echo "ir_copies: FAIL $*, the run wrote no report"; exit 1)
+	@grep -A2 '^[A-Z]* *ir ' $(IR_COPY_WORK)/$*.log | head -3
 
 # Bus plan against the routed top, or the placed top until it is routed
 BUS_PLAN ?= doc/bus_plan.rst

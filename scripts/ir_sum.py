@@ -35,6 +35,7 @@ def rail_drops(path, layout):
     if not isinstance(check, dict) or not check.get("items"):
         raise DropError(f"{path} has no ir items")
     drops = {}
+    missed = []
     for item in check["items"]:
         name = item.get("name", "")
         if not name.startswith("drop/"):
@@ -43,6 +44,8 @@ def rail_drops(path, layout):
         if not match:
             raise DropError(f"{path}: cannot read '{name}': '{item.get('text', '')}'")
         drops[name[len("drop/"):]] = float(match.group(1))
+        if item.get("status") != "pass":
+            missed.append(f"{name} is '{item.get('status')}' at its own level: {item.get('text', '')}")
     if not drops:
         raise DropError(f"{path} has no drop/ item under ir")
     stale = None
@@ -52,51 +55,66 @@ def rail_drops(path, layout):
             stale = f"{path} does not list {layout} among its inputs"
         elif recorded != digest(layout):
             stale = f"{path} was made from another {layout} than the one in the build"
-    return drops, stale
+    return drops, stale, missed
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--slice", required=True, help="the slice's sign-off report.json")
+    parser.add_argument("--slice", required=True, action="append",
+                        help="a slice report.json: the slice's own run, then one run per copy fed as it sits in the top")
     parser.add_argument("--top", required=True, help="the top's sign-off report.json")
-    parser.add_argument("--slice-layout", help="the slice DEF the report must have been made from")
+    parser.add_argument("--slice-layout", help="the slice DEF every slice report must have been made from")
     parser.add_argument("--top-layout", help="the top DEF the report must have been made from")
     args = parser.parse_args()
 
-    levels = {}
+    reports = [("mre_slice", path, args.slice_layout) for path in args.slice] + [("mre_top", args.top, args.top_layout)]
+    slices = []
+    top = None
     failures = 0
-    for name, path, layout in (("mre_slice", args.slice, args.slice_layout), ("mre_top", args.top, args.top_layout)):
+    unread = 0
+    for name, path, layout in reports:
         print(f"ir_sum: reading {name} from {path}")
         try:
-            levels[name], stale = rail_drops(path, layout)
-            print(f"ir_sum: {name} drops " + ", ".join(f"{rail} {drop:.2f}%" for rail, drop in sorted(levels[name].items())))
-            if stale:
-                print(f"ir_sum: FAIL {stale}")
-                failures += 1
+            drops, stale, missed = rail_drops(path, layout)
         except (DropError, OSError) as error:
             print(f"ir_sum: FAIL {error}")
             failures += 1
-    if len(levels) < 2:
-        print(f"ir_sum: FAIL {2 - len(levels)} of 2 reports cannot be read")
+            unread += 1
+            continue
+        print(f"ir_sum: {name} drops " + ", ".join(f"{rail} {drop:.2f}%" for rail, drop in sorted(drops.items())))
+        if stale:
+            print(f"ir_sum: FAIL {stale}")
+            failures += 1
+        for line in missed:
+            print(f"ir_sum: FAIL {path}: {line}")
+            failures += 1
+        if name == "mre_top":
+            top = drops
+        else:
+            slices.append((path, drops))
+    if unread:
+        print(f"ir_sum: FAIL {unread} of {len(reports)} reports cannot be read")
         return 1
 
-    rails = sorted(set(levels["mre_slice"]) | set(levels["mre_top"]))
-    print(f"ir_sum: {'rail':<6} {'top %':>7} {'slice %':>8} {'sum %':>7} {'limit %':>8}")
+    # The worst slice report of each rail is added to the top's drop
+    rails = sorted(set(top).union(*(set(drops) for path, drops in slices)))
+    print(f"ir_sum: {'rail':<6} {'top %':>7} {'slice %':>8} {'sum %':>7} {'limit %':>8}  worst slice report")
     for rail in rails:
-        top = levels["mre_top"].get(rail)
-        piece = levels["mre_slice"].get(rail)
-        if top is None or piece is None:
-            print(f"ir_sum: FAIL rail {rail} is in one report only")
+        pieces = [(drops[rail], path) for path, drops in slices if rail in drops]
+        if rail not in top or len(pieces) < len(slices):
+            print(f"ir_sum: FAIL rail {rail} is missing from some reports")
             failures += 1
             continue
-        total = top + piece
+        piece, where = max(pieces)
+        total = top[rail] + piece
         verdict = "pass" if total <= LIMIT_PCT else "FAIL"
         failures += verdict != "pass"
-        print(f"ir_sum: {rail:<6} {top:>7.2f} {piece:>8.2f} {total:>7.2f} {LIMIT_PCT:>8.2f}  {verdict}")
+        print(f"ir_sum: {rail:<6} {top[rail]:>7.2f} {piece:>8.2f} {total:>7.2f} {LIMIT_PCT:>8.2f}  {verdict} {where}")
     if failures:
-        print(f"ir_sum: FAIL {failures} findings: rails over {LIMIT_PCT}%, rails in one report only, or stale reports")
+        print(f"ir_sum: FAIL {failures} findings: rails over {LIMIT_PCT}%, drops that failed their level's own limit, "
+              "rails missing from a report, or stale reports")
         return 1
-    print(f"ir_sum: PASS every rail within {LIMIT_PCT}% of the supply, top and slice together")
+    print(f"ir_sum: PASS every rail within {LIMIT_PCT}% of the supply, top and the worst of {len(slices)} slice reports together")
     return 0
 
 
