@@ -90,3 +90,13 @@ file.
      - none short of tracks
      - 0 router markers, 0 judged deck markers
      - 17,701 final, 72.5%
+   * - r08
+     - ``633b283``, checks of ``2be63c2``
+     - both, rebuilt from an empty build folder
+     - GDS, whole sign-off of both levels (PASS), own checks, slice IR at every copy
+     - +76.6 (top), +83.5 (slice), +81.0 (flat)
+     - 0
+     - +5.2 (top, FF), +8.6 (slice, FF), +3.4 (flat, FF)
+     - none short of tracks
+     - 0 router markers, 0 judged deck markers
+     - 17,701 top, 16,062 slice

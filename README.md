@@ -15,7 +15,10 @@ copies of one hardened port slice, each with four SRAM macros.
 Figures are from the runs named, whose records and commits are in
 runs/README.rst. Both levels are signed off: `signoff run` says SIGNOFF PASS
 for `mre_slice` on commit `645d349` and for `mre_top` on commit `ee46ad6`
-(layout from the flow of `3c766a5`), in run r07.
+(layout from the flow of `3c766a5`), in run r07. Run r08 rebuilt both levels
+from an empty build folder on commit `633b283`, with no change to the RTL,
+constraints or flow: both whole runs said SIGNOFF PASS again with the same
+figures, and the own checks passed on commit `2be63c2`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -26,7 +29,7 @@ for `mre_slice` on commit `645d349` and for `mre_top` on commit `ee46ad6`
 | Top setup at SS / hold at FF | 0 or better | +76.6 ps / +5.2 ps | r07 |
 | Flat timing across both levels | 0 or better | setup +81.0 ps, hold at SS +31.5 ps, hold at FF +3.4 ps | own flat-timing check, r07 |
 | SLVT share | at most 25% per level | slice 0.03%, top 3.6% | r07 |
-| Static IR drop | 0.75% slice, 2.25% top, 3% summed | slice 0.56% / 0.51%, top 1.86% / 1.72%, summed 2.41% / 2.23% (VDD / VSS) | r07 |
+| Static IR drop | 0.75% slice, 2.25% top, 3% summed | slice 0.56% / 0.51% fed as `u_slice0`, 0.64% / 0.56% at the worst copy; top 1.86% / 1.72%; summed with the worst copy 2.49% / 2.29% (VDD / VSS) | r07, copies and sum r08 |
 | Power at TT, workload | none given | 18.8 mW a slice, 160.4 mW in all | r07 |
 | Slice outline at 53% | fixed at RTL freeze | 111.9 x 132 um, 53.06% | r05 |
 | DRC and LVS | clean | clean at both levels | r07 |
@@ -56,13 +59,16 @@ Closed:
   on the routed database, and a whole sign-off run of each level that says
   SIGNOFF PASS, with figures in runs/signoff.csv. signoff/pending is empty.
 - The project's own checks: scan shift through all 19 chains, no unknown
-  control output after reset, cell mix, summed IR drop, the bus plan against
+  control output after reset, cell mix, summed IR drop with the slice's ir
+  check run at each of its eight places in the top, the bus plan against
   the routed top, both latencies on the final netlist, and flat timing.
+- A rebuild of every result from the committed files into an empty build
+  folder (r08), which gave the same sign-off figures as r07.
 
 Open and not checked:
 
-- The IR drop of a slice is measured in the master's orientation, fed where
-  `u_slice0`'s via stacks land. The mirrored copies are not measured alone.
+- The deck DRC of each level runs on a sample of windows: 342 of the top's
+  1,710 and 36 of the slice's 168.
 - Three mutants survive (two at the slice, one at the top), within both
   bars. Each changes behaviour only under clock or reset relations that the
   top never produces. tb/README.rst, Known weaknesses, gives the reasoning,
@@ -86,7 +92,7 @@ the project's sign-off and is not part of this repository.
 | `make final-top` | the top to GDS, with the slices merged and the hold ECO (`make eco-top`) |
 | `make signoff-slice`, `make signoff-top` | the whole sign-off of one level |
 | `make checks` | the project's own checks (doc/checks.rst) |
-| `make results` | every result in turn: both layouts, both whole sign-off runs, the own checks (about three hours) |
+| `make results` | every result in turn: both layouts, both whole sign-off runs, the own checks (about two and a half hours on 15 cores, most of it the top's deck DRC; r08 ran its steps, not the target in one go) |
 | `make ci` | the tests that CI runs |
 
 Make `build/` a link to a folder outside the checkout before the first run,
