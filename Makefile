@@ -31,7 +31,7 @@ FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQNx1_ASAP7_75t_L DFFHQNx1
 
 .PHONY: all results synth-slice floorplan-slice place-slice timing-slice equiv-slice early-slice \
         check-floorplan-slice test-check-floorplan test-check-layout clean-slice \
-        cts-slice grt-slice route-slice final-slice views-slice picture-slice power-sources-slice signoff-slice
+        cts-slice grt-slice route-slice final-slice views-slice picture-slice power-sources-slice signoff-slice drc-review
 
 all: place-slice views-slice $(if $(wildcard flow/mre_top/rules.mk),place-top)
 
@@ -200,6 +200,21 @@ power-sources-slice: $(SLICE)/final/mre_slice.def flow/mre_slice/power_sources.p
 signoff-slice: $(SLICE)/final/mre_slice.def
 	@echo "== signoff mre_slice"
 	$(SIGNOFF) run signoff/mre_slice.toml -j $(THREADS) --out $(SLICE)/signoff
+
+# Review of the deck DRC on more windows than a sign-off run samples: one
+# drc run per seed, then the windows counted over the runs (the whole run
+# draws seed 1). Not a sign-off: each run is --only drc.
+DRC_SEEDS ?= 2 3 4
+DRC_LEVEL ?= mre_slice
+DRC_JOBS ?= 2
+DRC_REVIEW = build/$(DRC_LEVEL)/drc_review
+drc-review: $(foreach seed,$(DRC_SEEDS),$(DRC_REVIEW)/seed$(seed)/report.json)
+	@$(PYTHON) scripts/drc_windows.py $(wildcard build/$(DRC_LEVEL)/signoff/drc) $(foreach seed,$(DRC_SEEDS),$(DRC_REVIEW)/seed$(seed)/drc)
+
+$(DRC_REVIEW)/seed%/report.json: build/$(DRC_LEVEL)/final/$(DRC_LEVEL).def
+	@mkdir -p $(DRC_REVIEW)
+	@$(SIGNOFF) run signoff/$(DRC_LEVEL).toml --only drc --seed $* -j $(DRC_JOBS) --out $(@D) > $(DRC_REVIEW)/seed$*.log 2>&1; \
+	  grep -E '^(PASS|FAIL) +drc|^SIGNOFF' $(DRC_REVIEW)/seed$*.log | sed 's/^/seed $*: /'; test -s $@
 
 # Equivalence of the synthesized netlist with the RTL
 equiv-slice: $(SLICE)/synth/mre_slice.v

@@ -817,11 +817,13 @@ module mre_tb;
       finish_run();
     end
 
-  // The totals are those of the last falling edge, so every wait first
-  // lets a whole cycle pass
+  // The totals are those of the last falling edge. Every wait first lets a
+  // falling edge pass, so that the totals count the cells queued before the
+  // call, even those queued after the last falling edge
   task automatic wait_entered(int limit, string what);
     int start;
     start = cycle;
+    @(negedge clk);
     do begin
       @(posedge clk);
       if (cycle - start > limit) begin
@@ -834,6 +836,7 @@ module mre_tb;
   task automatic wait_delivered(int limit, string what);
     int start;
     start = cycle;
+    @(negedge clk);
     do begin
       @(posedge clk);
       if (cycle - start > limit) begin

@@ -93,6 +93,7 @@ the project's sign-off and is not part of this repository.
 | `make signoff-slice`, `make signoff-top` | the whole sign-off of one level |
 | `make checks` | the project's own checks (doc/checks.rst) |
 | `make results` | every result in turn: both layouts, both whole sign-off runs, the own checks (about two and a half hours on 15 cores, most of it the top's deck DRC; r08 ran its steps, not the target in one go) |
+| `make drc-review DRC_LEVEL=mre_slice DRC_SEEDS="2 3"` | the deck DRC of a level on further samples of windows (`signoff run --only drc --seed N`), and the windows counted over the runs; a review, not a sign-off |
 | `make ci` | the tests that CI runs |
 
 Make `build/` a link to a folder outside the checkout before the first run,
