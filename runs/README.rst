@@ -91,7 +91,7 @@ file.
      - 0 router markers, 0 judged deck markers
      - 17,701 final, 72.5%
    * - r08
-     - ``633b283``, checks of ``2be63c2``
+     - ``633b283``, checks of ``2be63c2``, whole runs again on ``c101465``
      - both, rebuilt from an empty build folder
      - GDS, whole sign-off of both levels (PASS), own checks, slice IR at every copy
      - +76.6 (top), +83.5 (slice), +81.0 (flat)

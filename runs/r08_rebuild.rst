@@ -173,9 +173,77 @@ Own checks
   flat_timing: PASS setup at SS and hold at SS and FF met flat in 2 modes
   checks: PASS
 
+Bench change and the whole runs after it
+----------------------------------------
+
+The bench's waits for cells entered and delivered read totals taken at the
+last falling clock edge, so cells queued after that edge could let a wait
+return at once (tb/README.rst, Known weaknesses). Each wait now lets a
+falling edge pass first (commit ``c101465``). The top's bench, coverage and
+mutants checks (``signoff run signoff/mre_top.toml --only
+lock,design,bench,coverage,mutants``) gave the same figures as before:
+16 of 16 bench items, 97.3% of lines and 99.5% of branches, 29 of 30 and 20
+of 20 mutants. Both whole runs were then made again on commit ``c101465``,
+with the layouts of this record:
+
+Slice, ``make signoff-slice`` (three threads)::
+
+  PASS  mutants      2 of 2 items passed, 1237 s
+  PASS  record       15 of 15 items passed, 0 s
+  SIGNOFF PASS mre_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+Top, ``make signoff-top`` (four threads, 88 minutes)::
+
+  PASS  mutants      2 of 2 items passed, 3336 s
+  PASS  drc          3 of 3 items passed, 5248 s
+  PASS  record       16 of 16 items passed, 0 s
+  SIGNOFF PASS mre_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The figures of both runs again equal r07's. ``make check-ir`` on the new top
+report gave the same sums as above.
+
+Deck DRC on more windows
+------------------------
+
+A sign-off run checks the deck on a sample of windows, drawn by a seed.
+``make drc-review`` runs ``signoff run --only drc`` with further seeds and
+counts the distinct windows over the runs (``scripts/drc_windows.py``, which
+tells a window by the centre of its cell layer, and fails on a run whose
+drc did not pass; in a one-off run it failed as it should on a copy of a
+seed's report with the drc status set to fail). Every run passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Seeds
+     - Windows a run
+     - Distinct windows covered
+     - Windows of the die
+   * - ``mre_slice``
+     - 1 (the whole run) to 10
+     - 36
+     - 92
+     - 168
+   * - ``mre_top``
+     - 1 (the whole run) to 5
+     - 342
+     - 969
+     - 1,710
+
+At the slice, seeds 7 to 10 added 0, 3, 1 and 1 new windows, so the draw
+seems to favour about 92 of the 168 windows, and further seeds would add
+little. At the top, each seed still added 126 or more. A sixth top seed was
+stopped unfinished to leave the cores to the whole run, and counts for
+nothing here. Two of the top's first run's 342 windows share a centre with
+another, so the counts can be one or two low.
+
 Not run or not checked
 ----------------------
 
 * ``make results`` was not run as one command; its five steps were, as
   above.
-* The deck DRC of the top ran on the same 342 of 1,710 windows as in r07.
+* The deck DRC was run on 92 of the slice's 168 windows and 969 of the
+  top's 1,710; the other windows were not checked. Two top seed runs started
+  together in one checkout raced on the slice views' stamp file and one of
+  them stopped before it ran; each top ``make`` must run alone.

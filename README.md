@@ -13,12 +13,14 @@ copies of one hardened port slice, each with four SRAM macros.
 ## Targets
 
 Figures are from the runs named, whose records and commits are in
-runs/README.rst. Both levels are signed off: `signoff run` says SIGNOFF PASS
+runs/README.rst. Both levels are signed off. `signoff run` said SIGNOFF PASS
 for `mre_slice` on commit `645d349` and for `mre_top` on commit `ee46ad6`
 (layout from the flow of `3c766a5`), in run r07. Run r08 rebuilt both levels
 from an empty build folder on commit `633b283`, with no change to the RTL,
-constraints or flow: both whole runs said SIGNOFF PASS again with the same
-figures, and the own checks passed on commit `2be63c2`.
+constraints or flow, and both whole runs said SIGNOFF PASS again with the
+same figures. After a testbench change, both whole runs said SIGNOFF PASS
+once more on commit `c101465`, on the same layouts, and the own checks
+passed on the same build.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -67,12 +69,15 @@ Closed:
 
 Open and not checked:
 
-- The deck DRC of each level runs on a sample of windows: 342 of the top's
-  1,710 and 36 of the slice's 168.
+- The deck DRC of a sign-off run checks a sample of windows. With further
+  seeds (`make drc-review`, r08), it has passed on 92 of the slice's 168
+  windows and on 969 of the top's 1,710. The other windows have not been
+  checked.
 - Three mutants survive (two at the slice, one at the top), within both
   bars. Each changes behaviour only under clock or reset relations that the
-  top never produces. tb/README.rst, Known weaknesses, gives the reasoning,
-  which rests on reading and simulation, not on a proof.
+  top never produces. tb/README.rst, Known weaknesses, gives the reasoning:
+  for the slice's two, reading and a random simulation; for the top's,
+  reading alone. None of it is a proof.
 - Flat timing is the project's own check. Sign-off times the top through
   the slices' Liberty views and does not judge it.
 
