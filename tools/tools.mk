@@ -85,3 +85,24 @@ define equiv_run
 	  echo "eqcheck: $(1) exit $$status"; exit $$status
 endef
 comma := ,
+
+# Hooks with the layout tool's own commands and options, which the flow
+# scripts source where these variables are set
+export LAYOUT_BUS_ROUTING_TCL = $(CURDIR)/tools/layout/bus_routing.tcl
+export LAYOUT_CTS_SETTINGS_TCL = $(CURDIR)/tools/layout/cts_settings.tcl
+export LAYOUT_HOLD_REPAIR_TCL = $(CURDIR)/tools/layout/hold_repair.tcl
+export LAYOUT_ROUTED_REPAIR_TCL = $(CURDIR)/tools/layout/routed_repair.tcl
+export LAYOUT_PLACE_ARGS = -random_seed 1
+LAYOUT_HOOKS = tools/tools.mk $(wildcard tools/layout/*.tcl)
+
+# Global route verdict from the layout tool's overflow messages: no edge
+# may be short of tracks, and overflow may only eat into the layers'
+# reserve, where free tracks are left
+define global_route_check
+	grep -E 'GRT-9038|GRT-9010|GRT-9011|GRT-0018|overflow' $(1) | tail -6; \
+	if ! grep -q 'GRT-9038' $(1); then echo "global route: FAIL no overflow figure in $(1)"; exit 1; fi; \
+	if grep 'GRT-9038' $(1) | tail -1 | grep -qv ' 0 edges short of tracks'; then \
+	  echo "global route: FAIL edges short of tracks"; exit 1; fi; \
+	if grep 'GRT-9010' $(1) | tail -1 | grep -qv 'all have free tracks'; then \
+	  echo "global route: FAIL overflow without free tracks"; exit 1; fi
+endef
