@@ -17,7 +17,7 @@ SLICE_ORFS = $(ORFS) DESIGN_CONFIG=$(SLICE_FLOW)/config.mk WORK_HOME=$(CURDIR)/$
              DONT_USE_CELLS="$(FLOW_DONT_USE)"
 SLICE_FLOORPLAN_SCRIPTS = $(addprefix flow/mre_slice/,config.mk floorplan.tcl pins.tcl macros.tcl pdn.tcl) \
                           flow/common/scan_swap.tcl flow/common/check_layout.tcl
-SLICE_PLACE_SCRIPTS = flow/mre_slice/config.mk flow/mre_slice/stitch.tcl flow/mre_slice/place_post.tcl flow/common/scan_stitch.tcl \
+SLICE_PLACE_SCRIPTS = flow/mre_slice/config.mk flow/mre_slice/stitch.tcl flow/mre_slice/place_post.tcl flow/common/scan_stitch.tcl tools/tools.mk \
                       flow/common/timing_report.tcl flow/common/check_layout.tcl scripts/check_floorplan.py
 SLICE_CTS_SCRIPTS = $(addprefix flow/mre_slice/,cts.mk cts_pre.tcl cts_post.tcl) constraints/mre_slice_flow.sdc \
                     $(addprefix flow/common/,macro_clock_detach.tcl macro_clock_attach.tcl macro_clock_report.tcl)
@@ -122,11 +122,7 @@ $(SLICE)/grt/mre_slice.def: $(SLICE)/cts/mre_slice.def $(SLICE_ROUTE_SCRIPTS) $(
 	@echo "== global route mre_slice"
 	@mkdir -p $(@D)
 	@$(SLICE_ORFS) do-5_1_grt > $(@D)/orfs.log 2>&1 || (tail -30 $(@D)/orfs.log; exit 1)
-	@grep -E 'GRT-9038|GRT-9010|GRT-9011|GRT-0018' $(@D)/orfs.log | tail -4
-	@if grep 'GRT-9038' $(@D)/orfs.log | tail -1 | grep -qv ' 0 edges short of tracks'; then \
-	  echo "global route: FAIL edges short of tracks"; exit 1; fi
-	@if grep 'GRT-9010' $(@D)/orfs.log | tail -1 | grep -qv 'all have free tracks'; then \
-	  echo "global route: FAIL overflow without free tracks"; exit 1; fi
+	@$(call global_route_check,$(@D)/orfs.log)
 	$(call slice_stage,5_1_grt,$(@D),global_routing,grt)
 
 # Detailed route up to M5, antenna check, filler cells

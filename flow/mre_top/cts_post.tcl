@@ -31,7 +31,9 @@ source $::env(TOP_FLOW_DIR)/clock_report.tcl
 # Free scan_en, then repair setup and hold at both corners
 read_sdc $::env(TOP_FLOW_SDC_FILE)
 estimate_parasitics -placement
-source $::env(TOP_FLOW_DIR)/hold_repair.tcl
+if {[info exists ::env(LAYOUT_HOLD_REPAIR_TCL)]} {
+  source $::env(LAYOUT_HOLD_REPAIR_TCL)
+}
 repair_timing_helper
 detailed_placement
 check_placement -verbose

@@ -3,10 +3,10 @@
 # Estimate clock wires on M5 and not at the platform's mean of 51 ohm/um
 set_wire_rc -clock -layer M5
 
-# Leave out the layout tool's cures of nets that run over the slices or into
-# them against crosstalk, which no sign-off limit asks for. At global route
-# they took some 7,800 buffers. The setting stays in the database.
-set_signoff_parts -noise_cures 0
+# Apply the layout tool's own settings for the tree and the repairs after it
+if {[info exists ::env(LAYOUT_CTS_SETTINGS_TCL)]} {
+  source $::env(LAYOUT_CTS_SETTINGS_TCL)
+}
 
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]

@@ -18,8 +18,7 @@ remove_fillers
 # once routed than the tree's estimate put them, so hold into the slices
 # is met only here.
 define_process_corner -ext_model_index 0 X
-repair_routed_timing -rounds 3 -hold_margin 5 -skip_layers \
-  -extract_args [list -ext_model_file $::env(RCX_RULES)]
+source $::env(LAYOUT_ROUTED_REPAIR_TCL)
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 

@@ -102,8 +102,13 @@ dict for {name inst} $slices {
     dict set bus_nets [$net getName] 1
   }
 }
-set_net_routing -layers M5-M7 [get_nets [dict keys $bus_nets]]
-puts "floorplan: [dict size $bus_nets] slice bus nets routed on M5 to M7"
+puts "floorplan: [dict size $bus_nets] slice bus nets for M5 to M7"
+
+# Hand the nets to the layout tool's own layer setting, where it has one
+set ::top_bus_nets [dict keys $bus_nets]
+if {[info exists ::env(LAYOUT_BUS_ROUTING_TCL)]} {
+  source $::env(LAYOUT_BUS_ROUTING_TCL)
+}
 
 # Process-monitor keep-out on the spine's axis, 187 um below the north edge:
 # no cell, and no wire from M1 to M6

@@ -5,9 +5,9 @@ TOP_FLOW = $(CURDIR)/flow/mre_top
 TOP_RESULTS = $(TOP)/orfs/results/asap7/mre_top/base
 TOP_LOGS = $(TOP)/orfs/logs/asap7/mre_top/base
 TOP_SCRIPTS = $(addprefix flow/mre_top/,config.mk floorplan.tcl pins.tcl tapcell.tcl pdn.tcl stitch.tcl resize.tcl repair.tcl) \
-              flow/common/scan_swap.tcl
-TOP_CTS_SCRIPTS = $(addprefix flow/mre_top/,cts.mk cts_pre.tcl cts_post.tcl clock_report.tcl hold_repair.tcl) constraints/mre_top_flow.sdc
-TOP_ROUTE_SCRIPTS = flow/mre_top/route.mk flow/mre_top/final_pre.tcl flow/mre_top/hold_repair.tcl
+              flow/common/scan_swap.tcl $(LAYOUT_HOOKS)
+TOP_CTS_SCRIPTS = $(addprefix flow/mre_top/,cts.mk cts_pre.tcl cts_post.tcl clock_report.tcl) constraints/mre_top_flow.sdc $(LAYOUT_HOOKS)
+TOP_ROUTE_SCRIPTS = flow/mre_top/route.mk flow/mre_top/final_pre.tcl $(LAYOUT_HOOKS)
 TOP_STAGE_SCRIPTS = flow/mre_top/stage_report.tcl flow/mre_top/clock_report.tcl flow/common/stage_timing.tcl \
                     flow/common/check_layout.tcl
 TOP_SDC = constraints/mre_top_func.sdc constraints/mre_top_shift.sdc
@@ -235,11 +235,7 @@ $(TOP)/grt/mre_top.def: $(TOP)/cts/mre_top.def $(TOP_ROUTE_SCRIPTS)
 	@echo "== global route mre_top"
 	@mkdir -p $(@D)
 	@$(TOP_ORFS_ROUTED) do-5_1_grt > $(@D)/orfs.log 2>&1 || (tail -30 $(@D)/orfs.log; exit 1)
-	@grep -E 'GRT-9038|GRT-9010|GRT-9011|GRT-0018|overflow' $(@D)/orfs.log | tail -6
-	@if grep 'GRT-9038' $(@D)/orfs.log | tail -1 | grep -qv ' 0 edges short of tracks'; then \
-	  echo "global route: FAIL edges short of tracks"; exit 1; fi
-	@if grep 'GRT-9010' $(@D)/orfs.log | tail -1 | grep -qv 'all have free tracks'; then \
-	  echo "global route: FAIL overflow without free tracks"; exit 1; fi
+	@$(call global_route_check,$(@D)/orfs.log)
 	$(call top_stage,5_1_grt,$(@D),global_routing,grt)
 
 # Detailed route up to M7, antenna check, filler cells
@@ -255,7 +251,7 @@ $(TOP)/route/mre_top.def: $(TOP)/grt/mre_top.def
 # Hold repair on the routed database, which restarts from the routed stage
 eco-top: $(TOP)/eco/mre_top.def
 
-$(TOP)/eco/mre_top.def: $(TOP)/route/mre_top.def flow/mre_top/eco.tcl
+$(TOP)/eco/mre_top.def: $(TOP)/route/mre_top.def flow/mre_top/eco.tcl $(LAYOUT_HOOKS)
 	@echo "== eco mre_top"
 	@mkdir -p $(@D)
 	@$(TOP_ORFS_ROUTED) run RUN_SCRIPT=$(TOP_FLOW)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco ECO_INPUT=$(CURDIR)/$(TOP)/route/mre_top.odb \

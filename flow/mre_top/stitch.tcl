@@ -1,7 +1,7 @@
 # Spine scan chains
 
 # Place roughly, without timing, so that the chains follow the cells
-global_placement -density [place_density_with_lb_addon] -random_seed 1
+global_placement -density [place_density_with_lb_addon] {*}[expr {[info exists ::env(LAYOUT_PLACE_ARGS)] ? $::env(LAYOUT_PLACE_ARGS) : ""}]
 
 set block [ord::get_db_block]
 
