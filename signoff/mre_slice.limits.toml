@@ -27,3 +27,8 @@ uncertainty_ns = [0.010, 0.035]
 fakeram7_64x256 = 1.5
 fakeram_256x128 = 1.5
 fakeram7_64x28 = 0.3
+
+# Outline fixed at RTL freeze from 53% utilization: 111.9 x 132 um, never grown
+[[goal]]
+figure = "die_area_um2"
+max = 14771
