@@ -93,7 +93,6 @@ export LAYOUT_CTS_SETTINGS_TCL = $(CURDIR)/tools/layout/cts_settings.tcl
 export LAYOUT_HOLD_REPAIR_TCL = $(CURDIR)/tools/layout/hold_repair.tcl
 export LAYOUT_ROUTED_REPAIR_TCL = $(CURDIR)/tools/layout/routed_repair.tcl
 export LAYOUT_PLACE_ARGS = -random_seed 1
-LAYOUT_HOOKS = tools/tools.mk $(wildcard tools/layout/*.tcl)
 
 # Global route verdict from the layout tool's overflow messages: no edge
 # may be short of tracks, and overflow may only eat into the layers'
