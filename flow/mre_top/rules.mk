@@ -5,9 +5,10 @@ TOP_FLOW = $(CURDIR)/flow/mre_top
 TOP_RESULTS = $(TOP)/orfs/results/asap7/mre_top/base
 TOP_LOGS = $(TOP)/orfs/logs/asap7/mre_top/base
 TOP_SCRIPTS = $(addprefix flow/mre_top/,config.mk floorplan.tcl pins.tcl tapcell.tcl pdn.tcl stitch.tcl resize.tcl repair.tcl) \
-              flow/common/scan_swap.tcl $(LAYOUT_HOOKS)
-TOP_CTS_SCRIPTS = $(addprefix flow/mre_top/,cts.mk cts_pre.tcl cts_post.tcl clock_report.tcl) constraints/mre_top_flow.sdc $(LAYOUT_HOOKS)
-TOP_ROUTE_SCRIPTS = flow/mre_top/route.mk flow/mre_top/final_pre.tcl $(LAYOUT_HOOKS)
+              flow/common/scan_swap.tcl tools/tools.mk $(LAYOUT_BUS_ROUTING_TCL)
+TOP_CTS_SCRIPTS = $(addprefix flow/mre_top/,cts.mk cts_pre.tcl cts_post.tcl clock_report.tcl) constraints/mre_top_flow.sdc \
+                  $(LAYOUT_CTS_SETTINGS_TCL) $(LAYOUT_HOLD_REPAIR_TCL)
+TOP_ROUTE_SCRIPTS = flow/mre_top/route.mk flow/mre_top/final_pre.tcl $(LAYOUT_HOLD_REPAIR_TCL)
 TOP_STAGE_SCRIPTS = flow/mre_top/stage_report.tcl flow/mre_top/clock_report.tcl flow/common/stage_timing.tcl \
                     flow/common/check_layout.tcl
 TOP_SDC = constraints/mre_top_func.sdc constraints/mre_top_shift.sdc
@@ -251,7 +252,7 @@ $(TOP)/route/mre_top.def: $(TOP)/grt/mre_top.def
 # Hold repair on the routed database, which restarts from the routed stage
 eco-top: $(TOP)/eco/mre_top.def
 
-$(TOP)/eco/mre_top.def: $(TOP)/route/mre_top.def flow/mre_top/eco.tcl $(LAYOUT_HOOKS)
+$(TOP)/eco/mre_top.def: $(TOP)/route/mre_top.def flow/mre_top/eco.tcl $(LAYOUT_ROUTED_REPAIR_TCL)
 	@echo "== eco mre_top"
 	@mkdir -p $(@D)
 	@$(TOP_ORFS_ROUTED) run RUN_SCRIPT=$(TOP_FLOW)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco ECO_INPUT=$(CURDIR)/$(TOP)/route/mre_top.odb \
