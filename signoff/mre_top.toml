@@ -1,6 +1,6 @@
 # Ashford-MRE top level
 include = "signoff/mre_top.limits.toml"
-design = "design.json"
+design = "designs/mre_top.json"
 
 # Slice views, GDS and whole runs where the slice flow leaves them; an
 # early run points the views at those of the placed slice

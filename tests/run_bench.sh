@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # Build the top-level testbench in Verilator and run its runs
 #
-#   tests/run_bench.sh              every run named in design.json
+#   tests/run_bench.sh              every run named in designs/mre_top.json
 #   tests/run_bench.sh NAME [...]   the named runs only (NAME as in +test=NAME)
 #
 # BENCH_JOBS sets how many runs go side by side (at most 4, default 4), and
@@ -19,18 +19,18 @@ if [ "$jobs" -gt 4 ]; then
 fi
 mkdir -p "$build" "$logs"
 
-# Collect the sources and runs from design.json
+# Collect the sources and runs from designs/mre_top.json
 mapfile -t sources < <(python3 - <<'EOF'
 import glob, json
-design = json.load(open("design.json"))
+design = json.load(open("designs/mre_top.json"))
 files = list(design["files"])
 files += sorted(glob.glob("tb/macros/*.sv")) + sorted(glob.glob("tb/cells/*.sv"))
 files += design["bench"]["files"]
 print("\n".join(files))
 EOF
 )
-mapfile -t plusargs < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))')
-period=$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+mapfile -t plusargs < <(python3 -c 'import json; print("\n".join(json.load(open("designs/mre_top.json"))["bench"]["plusargs"]))')
+period=$(python3 -c 'import json; print(json.load(open("designs/mre_top.json"))["clocks"][0]["period_ns"])')
 
 runs=()
 if [ $# -gt 0 ]; then

@@ -35,7 +35,7 @@ TOP_ORFS_ROUTED = $(call top_orfs,$(TOP_DONT_USE))
 # The top's own RTL: everything but the slice and the units inside it
 TOP_SHARED_RTL = rtl/mre_pkg.sv rtl/mre_ecc_pkg.sv rtl/mre_sync.sv rtl/mre_clock_gate.sv
 TOP_SLICE_RTL = $(filter-out $(TOP_SHARED_RTL),$(call json_files,designs/mre_slice.json))
-TOP_RTL = $(filter-out $(TOP_SLICE_RTL),$(call json_files,design.json))
+TOP_RTL = $(filter-out $(TOP_SLICE_RTL),$(call json_files,designs/mre_top.json))
 
 # Slice views: the routed slice's views and GDS (routed), views written
 # from its placed database (placed), or a stand-in of the outline in
