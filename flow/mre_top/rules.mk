@@ -8,7 +8,7 @@ TOP_SCRIPTS = $(addprefix flow/mre_top/,config.mk floorplan.tcl pins.tcl tapcell
               flow/common/scan_swap.tcl tools/tools.mk $(LAYOUT_BUS_ROUTING_TCL)
 TOP_CTS_SCRIPTS = $(addprefix flow/mre_top/,cts.mk cts_pre.tcl cts_post.tcl clock_report.tcl) constraints/mre_top_flow.sdc \
                   $(LAYOUT_CTS_SETTINGS_TCL) $(LAYOUT_HOLD_REPAIR_TCL)
-TOP_ROUTE_SCRIPTS = flow/mre_top/route.mk flow/mre_top/final_pre.tcl $(LAYOUT_HOLD_REPAIR_TCL)
+TOP_ROUTE_SCRIPTS = flow/mre_top/route.mk flow/mre_top/final_pre.tcl flow/mre_top/grt_pre.tcl
 TOP_STAGE_SCRIPTS = flow/mre_top/stage_report.tcl flow/mre_top/clock_report.tcl flow/common/stage_timing.tcl \
                     flow/common/check_layout.tcl
 TOP_SDC = constraints/mre_top_func.sdc constraints/mre_top_shift.sdc
