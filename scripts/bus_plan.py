@@ -116,6 +116,31 @@ class Layout:
         return ends, repeaters, logic, nets
 
 
+def hold_cells(layout, repeaters):
+    """Buffers that hold repair inserted, and other repeaters that are delay cells"""
+    inserted = {name for name in repeaters if name.startswith("hold")}
+    delay = {name for name in repeaters - inserted if layout.masters.get(name, "").startswith("HB")}
+    return len(inserted), len(delay)
+
+
+def port_paths(layout, slice_layout):
+    """Repeaters and hold cells between the top's ports and the slices' outer-edge pins"""
+    counts = {}
+    for name, pin in sorted(slice_layout.design["pins"].items()):
+        base = re.sub(r"\[\d+\]$", "", name)
+        if not (base.startswith("ing_") or base.startswith("egr_")):
+            continue
+        key = (base, pin["direction"])
+        found = counts.setdefault(key, set())
+        for instance in SLICES:
+            net = layout.pins[instance].get(name)
+            if net is None:
+                continue
+            _, repeaters, _, _ = layout.forward(net) if pin["direction"] == "output" else layout.backward(net)
+            found |= repeaters
+    return counts
+
+
 def register_name(instance):
     """Register of a flop, without its bit and the synthesis suffix"""
     return re.sub(r"(\[\d+\])?(\$.*)?$", "", instance)
@@ -301,6 +326,7 @@ def main():
         crossings = []
         latencies = {}
         repeater_count = {}
+        bus_repeaters = set()
         layer_lengths = defaultdict(float)
         top_found = set()
         for instance in SLICES:
@@ -326,6 +352,7 @@ def main():
                         layer_lengths[layer] += length
             latencies[instance] = passed_most + 1
             repeater_count[instance] = len(repeaters_here)
+            bus_repeaters |= repeaters_here
         if crossings:
             fail(f"{bus['name']}: {len(crossings)} paths without a register to another block or a port ({', '.join(crossings[:3])})")
         for reached, where in strays.items():
@@ -348,6 +375,9 @@ def main():
         print(f"bus_plan:   repeaters {sum(repeater_count.values())} ("
               + ", ".join(f"{name[len('u_slice'):]}: {count}" for name, count in repeater_count.items())
               + ")")
+        inserted, delay = hold_cells(top_layout, bus_repeaters)
+        print(f"bus_plan:   hold buffers {inserted}, other delay cells {delay},"
+              f" {'out of' if outward else 'into'} the slices")
 
         # Layers: local access below M4 is free, every other layer must be planned
         if routed:
@@ -368,6 +398,12 @@ def main():
             fail(f"{bus['name']}: slice pins on {', '.join(sorted(pin_layers - bus['layers']))}")
         else:
             print(f"bus_plan:   slice pins on {', '.join(sorted(pin_layers))}")
+
+    # Port paths, which the plan does not cover, for their hold cells
+    for (base, direction), repeaters in sorted(port_paths(top_layout, slice_layout).items()):
+        inserted, delay = hold_cells(top_layout, repeaters)
+        print(f"bus_plan: port path {base} ({'out of' if direction == 'output' else 'into'} the slices):"
+              f" repeaters {len(repeaters)}, hold buffers {inserted}, other delay cells {delay}")
 
     print(f"bus_plan: {len(failures)} findings")
     if failures:
