@@ -29,21 +29,41 @@ SLICE_STAGE_SCRIPTS = flow/common/stage_timing.tcl flow/common/check_layout.tcl 
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQNx1_ASAP7_75t_L DFFHQNx1_ASAP7_75t_SL \
                 DFFHQNx2* DFFHQNx3* DFFHQx4* DFFL* DFFASRHQN* DHL* DLL*
 
-.PHONY: all results synth-slice floorplan-slice place-slice timing-slice equiv-slice early-slice \
+.PHONY: all signoff results synth-slice floorplan-slice place-slice timing-slice equiv-slice early-slice \
         check-floorplan-slice test-check-floorplan test-check-layout clean-slice \
         cts-slice grt-slice route-slice final-slice views-slice picture-slice power-sources-slice signoff-slice drc-review
 
 all: place-slice views-slice $(if $(wildcard flow/mre_top/rules.mk),place-top)
 
-# Every result from the committed files: both layouts and pictures, the
-# slice's whole sign-off before the top's, which reads its verdict, and the
-# own checks
-results:
-	$(MAKE) final-slice views-slice picture-slice
-	$(MAKE) final-top picture-top
-	$(MAKE) signoff-slice
-	$(MAKE) signoff-top
-	$(MAKE) checks
+# Every result from the committed files: both layouts to GDS with the top's
+# ECO, the slice's whole sign-off beside the top's layout, the top's whole
+# sign-off, which reads the slice's verdict, and the own checks. It ends
+# with one verdict line for each level and one for the own checks.
+# SIGNOFF_ARGS goes to both whole runs, for example --release --record.
+SIGNOFF_ARGS ?=
+signoff:
+	@echo "== signoff: both levels from the committed files, then the own checks"
+	$(MAKE) --no-print-directory final-slice views-slice picture-slice
+	-$(MAKE) --no-print-directory -k -j 2 signoff-slice layout-top
+	-$(MAKE) --no-print-directory signoff-top
+	-@mkdir -p build/checks && $(MAKE) --no-print-directory checks 2>&1 | tee build/checks/checks.log
+	@status=0; \
+	for level in mre_slice mre_top; do \
+	  verdict=$$(tail -1 build/$$level/signoff.log 2>/dev/null | grep '^SIGNOFF ' || echo "no verdict, the run did not finish"); \
+	  echo "signoff: $$level $$verdict"; \
+	  echo "$$verdict" | grep -q '^SIGNOFF PASS' || status=1; \
+	done; \
+	checks=$$(grep -x 'checks: \(PASS\|FAIL\)' build/checks/checks.log 2>/dev/null | tail -1 | sed 's/^checks: //'); \
+	echo "signoff: own checks $${checks:-no verdict}"; \
+	test "$$checks" = PASS || status=1; \
+	exit $$status
+
+# The former name of the target above
+results: signoff
+
+# Top layout and picture, for the step beside the slice's sign-off
+.PHONY: layout-top
+layout-top: final-top picture-top
 
 # Synthesis
 synth-slice: $(SLICE)/synth/mre_slice.v
@@ -195,7 +215,9 @@ power-sources-slice: $(SLICE)/final/mre_slice.def flow/mre_slice/power_sources.p
 # Whole sign-off of the slice; it takes 20 minutes or more
 signoff-slice: $(SLICE)/final/mre_slice.def
 	@echo "== signoff mre_slice"
-	$(SIGNOFF) run signoff/mre_slice.toml -j $(THREADS) --out $(SLICE)/signoff
+	@{ $(SIGNOFF) run signoff/mre_slice.toml -j $(THREADS) --out $(SLICE)/signoff $(SIGNOFF_ARGS); \
+	  echo $$? > $(SLICE)/signoff.status; } 2>&1 | tee $(SLICE)/signoff.log
+	@exit $$(cat $(SLICE)/signoff.status)
 
 # Review of the deck DRC on more windows than a sign-off run samples: one
 # drc run per seed, then the windows counted over the runs (the whole run

@@ -304,7 +304,9 @@ signoff-top: $(TOP)/final/mre_top.def
 	@echo "== signoff mre_top"
 	@if pgrep -af 'signoff run' | grep -v -e '--only' -e '--early' | grep -q .; then \
 	  echo "signoff-top: another whole sign-off run is going on; wait for it"; exit 1; fi
-	$(TOP_PIN) $(SIGNOFF) run signoff/mre_top.toml -j $(TOP_THREADS) --out $(TOP)/signoff
+	@{ $(TOP_PIN) $(SIGNOFF) run signoff/mre_top.toml -j $(TOP_THREADS) --out $(TOP)/signoff $(SIGNOFF_ARGS); \
+	  echo $$? > $(TOP)/signoff.status; } 2>&1 | tee $(TOP)/signoff.log
+	@exit $$(cat $(TOP)/signoff.status)
 
 clean-top:
 	rm -rf $(TOP)/slice $(TOP)/slice_stub $(TOP)/synth $(TOP)/floorplan $(TOP)/place $(TOP)/orfs \
