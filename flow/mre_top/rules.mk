@@ -65,7 +65,7 @@ $(error SLICE_VIEW_SOURCE is routed, placed or provisional, not $(SLICE_VIEW_SOU
 endif
 
 .PHONY: slice-views-top synth-top floorplan-top place-top timing-top clean-top \
-        cts-top grt-top route-top eco-top final-top picture-top bumps-top signoff-top
+        cts-top grt-top route-top eco-top final-top picture-top bumps-top signoff-top hold-report-top
 
 # Slice abstract, timing views and GDS for the top
 slice-views-top: $(TOP_SLICE)/mre_slice.lef
@@ -292,6 +292,22 @@ $(TOP)/pictures/mre_top.png: $(TOP)/final/mre_top.def flow/mre_top/picture.tcl
 	PICTURE_LEFS="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(TOP_SLICE)/mre_slice.lef" \
 	$(TOP_PIN) $(OPENROAD) -no_init -exit flow/mre_top/picture.tcl > $(@D)/picture.log 2>&1 || (tail -20 $(@D)/picture.log; exit 1)
 	@grep '^picture:' $(@D)/picture.log
+
+# Worst hold path and hold slack spread of each slice bus and port path on
+# the final top, in both modes at FF and SS
+hold-report-top: $(TOP)/final/mre_top.def flow/mre_top/hold_report.tcl
+	@mkdir -p $(TOP)/hold
+	$(foreach mode,func shift,$(foreach corner,FF SS,$(call top_hold_report,$(mode),$(corner))
+	))
+
+define top_hold_report
+	@TIMING_LIBS="$(call corner_libs,$(2)) $(TOP_SLICE)/mre_slice_$(shell echo $(2) | tr A-Z a-z).lib" \
+	LAYOUT=$(TOP)/final/mre_top.odb SPEF=$(TOP)/final/mre_top.spef TIMING_SDC=constraints/mre_top_$(1).sdc \
+	MODE=$(1) CORNER=$(2) REPORT=$(TOP)/hold/hold_$(1)_$(2).rpt PLATFORM_DIR=$(PLATFORM_DIR) \
+	$(TOP_PIN) $(LAYOUT_TOOL) -threads $(TOP_THREADS) -exit flow/mre_top/hold_report.tcl > $(TOP)/hold/hold_$(1)_$(2).log 2>&1 \
+	  || (tail -20 $(TOP)/hold/hold_$(1)_$(2).log; exit 1)
+	@grep '^hold_report:' $(TOP)/hold/hold_$(1)_$(2).log
+endef
 
 # Check that the sign-off configuration feeds each rail at the bumps that
 # stand on its M9 straps; without the check, print the list
