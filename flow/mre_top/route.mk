@@ -4,6 +4,13 @@
 export SKIP_ANTENNA_REPAIR = 1
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
+# Hold margin of the repair on the routed database. The layout tool's
+# extraction and sign-off's disagree on hold by up to 5.7 ps at the ends
+# that come within 15 ps of a miss (run r10, FF: sign-off's SPEF read 5.7 ps
+# worse to 5.1 ps better), so the margin is the 5 ps kept since the tree
+# plus 6 ps for that spread.
+export ECO_HOLD_MARGIN = 11
+
 # Setup repair alone at global route
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/grt_pre.tcl
 
