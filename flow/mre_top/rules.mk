@@ -65,7 +65,7 @@ $(error SLICE_VIEW_SOURCE is routed, placed or provisional, not $(SLICE_VIEW_SOU
 endif
 
 .PHONY: slice-views-top synth-top floorplan-top place-top timing-top clean-top \
-        cts-top grt-top route-top eco-top final-top picture-top bumps-top signoff-top hold-report-top
+        cts-top grt-top route-top eco-top final-top picture-top bumps-top signoff-top hold-report-top clock-reference
 
 # Slice abstract, timing views and GDS for the top
 slice-views-top: $(TOP_SLICE)/mre_slice.lef
@@ -307,6 +307,25 @@ define top_hold_report
 	$(TOP_PIN) $(LAYOUT_TOOL) -threads $(TOP_THREADS) -exit flow/mre_top/hold_report.tcl > $(TOP)/hold/hold_$(1)_$(2).log 2>&1 \
 	  || (tail -20 $(TOP)/hold/hold_$(1)_$(2).log; exit 1)
 	@grep '^hold_report:' $(TOP)/hold/hold_$(1)_$(2).log
+endef
+
+# Clock reference of the port budgets of both levels: the mean clock
+# arrival at each level's own flops at SS, TT and FF, from the final
+# databases and their parasitics
+clock-reference: $(TOP)/clock_reference.txt
+
+$(TOP)/clock_reference.txt: $(TOP)/final/mre_top.def $(SLICE)/final/mre_slice.def flow/common/clock_reference.tcl
+	@mkdir -p $(TOP)/clock_reference
+	$(foreach corner,SS TT FF,$(call clock_reference,mre_slice,$(corner),$(SLICE)/final,constraints/mre_slice_func.sdc,)
+	$(call clock_reference,mre_top,$(corner),$(TOP)/final,constraints/mre_top_func.sdc,$(TOP_SLICE)/mre_slice_$(shell echo $(corner) | tr A-Z a-z).lib)
+	)
+	@cat $(TOP)/clock_reference/*.log | grep -h '^clock_reference:' | sort > $@
+	@cat $@
+
+define clock_reference
+	@TIMING_LIBS="$(call corner_libs,$(2)) $(5)" LAYOUT=$(3)/$(1).odb SPEF=$(3)/$(1).spef TIMING_SDC=$(4) CORNER=$(2) \
+	PLATFORM_DIR=$(PLATFORM_DIR) $(TOP_PIN) $(LAYOUT_TOOL) -threads $(TOP_THREADS) -exit flow/common/clock_reference.tcl \
+	  > $(TOP)/clock_reference/$(1)_$(2).log 2>&1 || (tail -20 $(TOP)/clock_reference/$(1)_$(2).log; exit 1)
 endef
 
 # Check that the sign-off configuration feeds each rail at the bumps that
