@@ -1,11 +1,12 @@
 # Top repair at global route
 
-# Repair setup alone here. The global route's parasitics put the slices'
-# clock pins 16 to 30 ps earlier against the spine's registers than the
-# routed top has them, so hold repair at this stage padded the paths from
-# the slices to the spine stations for misses that routing took back: all
-# 255 of its buffers in run r08 sat on paths that met hold by 22 ps or more
-# at FF once routed. Hold is repaired after the tree and on the routed top.
+# Ask for setup repair alone here. The global route's parasitics put the
+# slices' registers 24 to 30 ps earlier against the spine's registers than
+# the routed top has them, so hold repair at this stage padded the paths
+# from the slices to the spine stations for misses that routing took back:
+# all 255 of its buffers in run r08 sat on paths that met hold by 22 ps or
+# more at FF once routed. Ends that miss hold outright by this estimate are
+# still mended. Hold is repaired after the tree and on the routed top.
 if {[info procs ::orfs_repair_timing_helper] eq ""} {
   rename ::repair_timing_helper ::orfs_repair_timing_helper
   proc ::repair_timing_helper {args} {
