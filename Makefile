@@ -44,7 +44,10 @@ SIGNOFF_ARGS ?=
 signoff:
 	@echo "== signoff: both levels from the committed files, then the own checks"
 	$(MAKE) --no-print-directory final-slice views-slice picture-slice
-	-$(MAKE) --no-print-directory -k -j 2 signoff-slice layout-top
+	@echo "signoff: the slice's whole run beside the top's layout, its output in build/mre_slice/signoff.log"
+	@$(MAKE) --no-print-directory signoff-slice > /dev/null 2>&1 & slice=$$!; \
+	  $(MAKE) --no-print-directory layout-top; layout=$$?; \
+	  wait $$slice; tail -1 build/mre_slice/signoff.log; exit $$layout
 	-$(MAKE) --no-print-directory signoff-top
 	-@mkdir -p build/checks && $(MAKE) --no-print-directory checks 2>&1 | tee build/checks/checks.log
 	@status=0; \
@@ -314,3 +317,4 @@ ci:
 
 # The project's own checks of the layout and netlists
 -include scripts/checks.mk
+-include scripts/handoff.mk
