@@ -22,8 +22,10 @@ if {[info exists ::env(VIEW_LEF)] && $::env(VIEW_LEF) ne ""} {
   set lef $::env(VIEW_LEF)
   write_abstract_lef -bloat_occupied_layers $lef
 
-  # Keep the obstructions on the routing layers M1 to M5 alone; the writer
-  # also blocks the threshold implant layers
+  # Keep the obstructions on the level's routing layers alone (M1 to M5
+  # unless VIEW_LAYERS names others); the writer also blocks the threshold
+  # implant layers
+  set layers [expr {[info exists ::env(VIEW_LAYERS)] ? $::env(VIEW_LAYERS) : {M1 M2 M3 M4 M5}}]
   set file [open $lef]
   set lines [split [read $file] \n]
   close $file
@@ -33,7 +35,7 @@ if {[info exists ::env(VIEW_LEF)] && $::env(VIEW_LEF) ne ""} {
   foreach line $lines {
     set word [string trim $line]
     if {$word eq "OBS"} { set obstruction 1 }
-    if {$obstruction && [regexp {^LAYER (\S+) ;} $word -> layer]} { set dropped [expr {$layer ni {M1 M2 M3 M4 M5}}] }
+    if {$obstruction && [regexp {^LAYER (\S+) ;} $word -> layer]} { set dropped [expr {$layer ni $layers}] }
     if {$obstruction && $word eq "END"} {
       set obstruction 0
       set dropped 0
