@@ -4,12 +4,12 @@ Project checks
 Ashford-MRE is signed off at two levels, the ``mre_slice`` partition and the
 ``mre_top`` spine with its eight slices. The sign-off command covers most
 targets. The checks below cover the rest: they simulate the final netlists,
-compare the layout with the bus plan, and add up the figures that the two
-levels share. Each check reads the final files of both levels
-(``build/mre_slice/final/`` and ``build/mre_top/final/``), writes its work
-under ``build/checks/``, prints its progress and ends with one ``PASS`` or
-``FAIL`` line. A check fails when an input is missing or a line of it cannot
-be read.
+compare the layout with the bus plan and the pin order tables, and add up the
+figures that the two levels share. Each check reads the final files of both
+levels (``build/mre_slice/final/`` and ``build/mre_top/final/``), writes its
+work under ``build/checks/``, prints its progress and ends with one ``PASS``
+or ``FAIL`` line. A check fails when an input is missing or a line of it
+cannot be read.
 
 Checks
 ------
@@ -93,8 +93,124 @@ Checks
        tool shows
      - no negative slack
      - ``check-flat-timing-slice``
+   * - Pin order
+     - Reads every signal pin of the top's DEF (its edge, from where its
+       shape meets the die area, its layer, placed location and place in
+       the order along the edge) and compares it with the committed
+       listing that goes with "Pin order of the port logic". The summary
+       tables of that page must equal the ones the DEF gives. A signal pin
+       that belongs to no port interface fails. ``make pin-order`` writes
+       both files again after a run
+     - every pin on the same edge and layer, within 1 nm of its listed
+       position, at the same place in the order
+     - ``check-pin-order``
+   * - Liberty views
+     - Compares every port arc of the SS, TT and FF views of both levels
+       in ``build/handoff/`` with ``sta`` on the level's final netlist and
+       SPEF at the same corner, read with the constraints that the views
+       were written from (the functional SDC without its driving cells).
+       The arcs are setup and hold of each input at each data edge, and
+       the earliest and latest clock-to-output delay of each output.
+       Every input is timed
+       at a slew of 0 ps, which is the tables' first index, and one in four
+       again at 30 ps, between two indices. An output is read at its own
+       pin capacitance in the view plus the 5 fF of the SDC. An arc that
+       only one side has fails. The differences go to
+       ``build/checks/liberty/differences.csv``
+     - 8 ps on every arc, derived under "Liberty tolerance"
+     - ``check-liberty``
+   * - Hand-off constraints
+     - Searches each SDC that ``make handoff`` writes (both levels, both
+       modes) for a ``source`` command, ``/opt/`` and ``at_mean_arrival``,
+       then reads it in a fresh ``sta`` session with the level's final
+       netlist linked
+     - no match, and no warning or error while the SDC is read
+     - ``make handoff``, or ``handoff-sdc-read`` on one file
 
-``make checks`` runs all of them in turn and ends with one verdict.
+``make checks`` runs all of them in turn and ends with one verdict. The
+hand-off constraints are checked by ``make handoff`` as it writes them, and
+``make test-handoff`` runs that check, the GDS, bump and read-back steps of
+the hand-off on their own bad inputs in ``tests/cases/handoff/``.
+
+Liberty tolerance
+-----------------
+
+The views are written by the layout tool with ``write_timing_model``, one
+corner per session, and the check compares them with ``sta``. Their
+constraint arcs hold the block's derates, while their delay arcs are
+nominal, so that a chip-level timer derates them like any cell's. The
+check therefore times the outputs with the derates of the SDC removed.
+Neither kind holds the block's clock uncertainty.
+
+A correct view still differs from ``sta`` by three amounts, which the
+tolerance adds up:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Source
+     - Bound
+     - How it is known
+   * - Linear interpolation between the indices of a table
+     - 0.7 ps
+     - (x - x0)(x1 - x)/2 times the table's second difference at each
+       compared point, the largest over all arcs of the six views
+   * - The two timers on ordinary paths, and the two decimals of the views
+     - 1.7 ps
+     - the largest difference of the six views, ``rst_n`` of the top left
+       out
+   * - A cell that the two timers time differently
+     - 5.5 ps
+     - setup of ``rst_n`` of the top at SS, the largest difference found.
+       The layout tool gives the OA222x2 cell on that path 77.4 ps, cell
+       and wire, and ``sta`` 72.3 ps. The cause was not isolated
+
+The sum, 7.9 ps, is rounded up to 8 ps. The differences on the final
+layouts of run r08:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Corner
+     - Arcs compared
+     - Setup and hold (ps)
+     - Clock to output (ps)
+   * - ``mre_slice``
+     - SS
+     - 3,816
+     - -0.2 to +0.3
+     - -1.1 to +0.8
+   * - ``mre_slice``
+     - TT
+     - 3,816
+     - -0.2 to +0.3
+     - -0.6 to +0.5
+   * - ``mre_slice``
+     - FF
+     - 3,816
+     - -0.1 to +0.1
+     - -0.4 to +0.3
+   * - ``mre_top``
+     - SS
+     - 14,716
+     - -0.3 to +0.5, ``rst_n`` +5.5
+     - -1.2 to +1.6
+   * - ``mre_top``
+     - TT
+     - 14,716
+     - -0.2 to +0.7, ``rst_n`` +3.7
+     - -0.7 to +1.0
+   * - ``mre_top``
+     - FF
+     - 14,716
+     - -0.2 to +0.4, ``rst_n`` +2.6
+     - -0.5 to +0.8
+
+The bad inputs lie well outside it. The slice's FF view compared as its SS
+view differs by more than 8 ps on 3,784 of its 3,816 arcs, and by 194 ps or
+more on every output. Parasitics three times over move every arc of the
+slice's SS view by 38 ps or more.
 
 Inputs before the top is final
 ------------------------------
@@ -164,6 +280,17 @@ writes a faulty copy of a build product under ``build/checks/cases/``.
      - ``scale_spef.py``: the slice's capacitances and resistances ten
        times over
      - negative setup slack
+   * - Pin order
+     - ``swap_bits.py``: ``ing2_beat[5]`` and ``ing2_beat[6]`` on each
+       other's location in a copy of the top's DEF
+     - both pins named as differing from the listing
+   * - Liberty views
+     - the slice's FF view compared as its SS view
+     - arcs over 8 ps at ``mre_slice`` SS
+   * - Liberty views
+     - ``flat_timing/scale_spef.py --factor 3``: the slice's capacitances
+       and resistances three times over
+     - arcs over 8 ps at ``mre_slice`` SS
 
 ``slice_within.json`` and ``top_within.json`` are reports of the same form
 within the limit, on which the IR check must pass. Their figures are made
@@ -193,3 +320,10 @@ Not covered
 * A bus whose ends the bus plan describes in words, without an instance
   name, fails the bus plan check. The check prints the registers it found,
   so that the plan can name them.
+* The Liberty check compares port arcs at two input slews and the SDC's
+  output load. It does not compare the clock pins' arcs (minimum period,
+  pulse width, clock tree latency), and it times one input in four at the
+  second slew.
+* A view that differs from its layout by less than 8 ps on every arc
+  passes the Liberty check, so a small change to the layout after the views
+  were written can go unseen.

@@ -29,7 +29,7 @@ CHECK_SIM_MODELS = $(abspath $(CHECK_CELL_MODELS) tb/cells/ICGx1_ASAP7_75t_R.sv 
 
 .PHONY: checks check-scan check-scan-slice check-scan-top check-reset-x check-reset-x-slice check-reset-x-top \
         check-cell-mix check-ir check-bus-plan check-latency check-flat-timing check-flat-timing-slice \
-        check-placed-top test-checks ir-copies
+        check-placed-top check-pin-order pin-order test-checks ir-copies
 
 # Fail with a check's own prefix when an input is missing
 define require
@@ -45,7 +45,8 @@ define all_of
 endef
 
 checks:
-	$(call all_of,checks,check-scan check-reset-x check-cell-mix check-ir check-bus-plan check-latency check-flat-timing)
+	$(call all_of,checks,check-scan check-reset-x check-cell-mix check-ir check-bus-plan check-latency check-flat-timing \
+	  check-pin-order check-liberty)
 
 # Cell models from Liberty, for both simulators
 $(CHECK_CELL_MODELS): scripts/cell_models.py scripts/netlist.py
@@ -221,6 +222,23 @@ check-flat-timing-slice:
 	@$(PYTHON) scripts/flat_timing.py --top mre_slice --netlist $(CHECK_SLICE_NETLIST) --top-spef $(CHECK_SLICE_SPEF) \
 	  $(FLAT_SLICE_MODES) --level mre_slice func $(CHECK_SLICE) --level mre_slice shift $(CHECK_SLICE) \
 	  $(FLAT_ARGUMENTS) --out $(FLAT_SLICE_WORK)
+
+# Pin order tables of the port logic from the routed top. Writing them
+# needs the run and commit of the DEF, for example
+# make pin-order PIN_ORDER_SOURCE="run r09, commit 1234abc"
+PIN_ORDER_CSV ?= doc/pin_order.csv
+PIN_ORDER_RST ?= doc/pin_order.rst
+PIN_ORDER_SOURCE ?=
+
+pin-order:
+	$(call require,pin_order,$(CHECK_TOP_DEF))
+	@$(PYTHON) scripts/pin_order.py --write --def $(CHECK_TOP_DEF) --source "$(PIN_ORDER_SOURCE)" \
+	  --csv $(PIN_ORDER_CSV) --rst $(PIN_ORDER_RST)
+
+check-pin-order:
+	@echo "== pin order, $(CHECK_TOP_DEF)"
+	$(call require,pin_order,$(CHECK_TOP_DEF) $(PIN_ORDER_CSV) $(PIN_ORDER_RST))
+	@$(PYTHON) scripts/pin_order.py --check --def $(CHECK_TOP_DEF) --csv $(PIN_ORDER_CSV) --rst $(PIN_ORDER_RST)
 
 # Every check on its good input and on its bad inputs
 test-checks: $(CHECK_CELL_MODELS)

@@ -62,6 +62,19 @@ BAD = [
      "check-flat-timing-slice CHECK_SLICE_SPEF={work}/slow.spef FLAT_SLICE_WORK={work}/slow"
      " FLAT_SLICE_MODES='--mode func constraints/mre_slice_func.sdc'",
      "flat_timing: func   setup SS"),
+    ("pin_order", "ing2_beat[5] and ing2_beat[6] on each other's location",
+     f"{CASES}/pin_order/swap_bits.py build/mre_top/final/mre_top.def {{work}}/swapped.def",
+     "check-pin-order CHECK_TOP_DEF={work}/swapped.def",
+     "pin_order: FAIL 2 pins differ from doc/pin_order.csv: ing2_beat[5], ing2_beat[6]"),
+    ("liberty", "the slice's FF view compared as its SS view", None,
+     "check-liberty LIBERTY_LEVELS=mre_slice LIBERTY_CORNERS=SS LIBERTY_VIEW_mre_slice_SS=build/handoff/mre_slice_FF.lib"
+     " LIBERTY_WORK={work}/wrong_corner",
+     "check_liberty: FAIL mre_slice SS"),
+    ("liberty", "the slice's parasitics three times over",
+     f"{CASES}/flat_timing/scale_spef.py build/mre_slice/final/mre_slice.spef {{work}}/triple.spef --factor 3",
+     "check-liberty LIBERTY_LEVELS=mre_slice LIBERTY_CORNERS=SS LIBERTY_SPEF_mre_slice={work}/triple.spef"
+     " LIBERTY_WORK={work}/triple",
+     "check_liberty: FAIL mre_slice SS"),
 ]
 
 # Good inputs: the build's own files, and where a level is still missing,
@@ -79,6 +92,8 @@ GOOD = [
     ("latency", "top netlist with its slices", "check-latency"),
     ("flat_timing", "slice alone, against its own figures", "check-flat-timing-slice"),
     ("flat_timing", "top with its slices", "check-flat-timing"),
+    ("pin_order", "the pin order tables and the routed top", "check-pin-order"),
+    ("liberty", "both levels' views at SS, TT and FF", "check-liberty"),
 ]
 
 
