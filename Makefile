@@ -64,6 +64,15 @@ signoff:
 # The former name of the target above
 results: signoff
 
+# Figures of a new layout into runs/signoff.csv, from the checks that make
+# them. A release run (SIGNOFF_ARGS=--release) compares its figures with
+# the record and refuses to write it, so a new layout is recorded first and
+# the file committed.
+RECORD_CHECKS = bench,size,placement,routing,power,slack,constrained,exceptions
+.PHONY: record-slice record-top
+record-slice: $(SLICE)/final/mre_slice.def
+	$(SIGNOFF) run signoff/mre_slice.toml --record --only $(RECORD_CHECKS) -j $(THREADS) --out $(SLICE)/signoff_record
+
 # Top layout and picture, for the step beside the slice's sign-off
 .PHONY: layout-top
 layout-top: final-top picture-top

@@ -343,6 +343,10 @@ signoff-top: $(TOP)/final/mre_top.def
 	  echo $$? > $(TOP)/signoff.status; } 2>&1 | tee $(TOP)/signoff.log
 	@exit $$(cat $(TOP)/signoff.status)
 
+# Figures of a new top layout into runs/signoff.csv (see record-slice)
+record-top: $(TOP)/final/mre_top.def
+	$(TOP_PIN) $(SIGNOFF) run signoff/mre_top.toml --record --only $(RECORD_CHECKS) -j $(TOP_THREADS) --out $(TOP)/signoff_record
+
 clean-top:
 	rm -rf $(TOP)/slice $(TOP)/slice_stub $(TOP)/synth $(TOP)/floorplan $(TOP)/place $(TOP)/orfs \
 	  $(TOP)/cts $(TOP)/grt $(TOP)/route $(TOP)/eco $(TOP)/final $(TOP)/pictures $(TOP)/signoff
