@@ -86,12 +86,137 @@ one, because nothing crosses a slice.
      - as above
      - 1 (the sample point leaves eleven cycles of slack)
 
-Repeaters are placed by the flow's repair and counted per bus from the routed
-top by the bus-plan check. In run r07 they were, over all eight slices:
-``arb_req`` 98, ``arb_gnt`` 180, ``arb_credit`` 15, ``xbi_beat`` 1,473,
-``xbo_beat`` and ``xbo_valid`` 2,241, ``slot_start`` 11, ``rst_n`` 42,
-``csr_*`` 1,016 and ``csr_rdata`` 158. Most of them on the beat buses and
-the register bus are hold buffers at the fast corner. The north pair
+Repeaters are placed by the flow's repair. The bus-plan check counts them
+per bus from the routed top, over all eight slices, and among them the hold
+buffers that hold repair inserted and the other repeaters that repair turned
+into delay cells. The paths between the top's ports and the slices' outer
+edges are not buses of the plan, but they carry most of the hold cells, so
+the check counts them too. The table gives run r10, the layout of release
+1.0, and run r08 before it. Most repeaters on ``xbo_beat`` and ``csr_*`` are
+wire repeaters on the long way from the spine's centre to the far slices,
+not hold cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bus or path
+     - Direction
+     - Repeaters, r10
+     - Hold buffers, r10
+     - Delay cells, r10
+     - Repeaters, r08
+     - Hold buffers, r08
+     - Delay cells, r08
+   * - ``arb_req``
+     - to the spine
+     - 58
+     - 7
+     - 0
+     - 98
+     - 47
+     - 0
+   * - ``arb_gnt``
+     - to the slices
+     - 180
+     - 0
+     - 0
+     - 180
+     - 0
+     - 0
+   * - ``arb_credit``
+     - to the spine
+     - 10
+     - 2
+     - 0
+     - 15
+     - 7
+     - 0
+   * - ``xbi_beat``
+     - to the spine
+     - 1,088
+     - 195
+     - 0
+     - 1,473
+     - 580
+     - 0
+   * - ``xbo_beat``, ``xbo_valid``
+     - to the slices
+     - 2,241
+     - 0
+     - 0
+     - 2,241
+     - 0
+     - 0
+   * - ``slot_start``
+     - to the slices
+     - 11
+     - 0
+     - 0
+     - 11
+     - 0
+     - 0
+   * - ``rst_n``
+     - to the slices
+     - 42
+     - 0
+     - 0
+     - 42
+     - 0
+     - 0
+   * - ``csr_*`` to the slice
+     - to the slices
+     - 1,016
+     - 0
+     - 0
+     - 1,016
+     - 0
+     - 0
+   * - ``csr_rdata``
+     - to the spine
+     - 158
+     - 0
+     - 0
+     - 158
+     - 0
+     - 0
+   * - ``ingN_beat``, ``ingN_gid``, ``ingN_valid``
+     - ports to the slices
+     - 1,568
+     - 440
+     - 444
+     - 2,035
+     - 907
+     - 901
+   * - ``ingN_credit``
+     - slices to the ports
+     - 8
+     - 0
+     - 0
+     - 8
+     - 0
+     - 0
+   * - ``egrN_beat``, ``egrN_valid``
+     - slices to the ports
+     - 1,032
+     - 0
+     - 0
+     - 1,181
+     - 149
+     - 142
+   * - ``egrN_credit``
+     - ports to the slices
+     - 12
+     - 4
+     - 2
+     - 14
+     - 6
+     - 6
+
+The ingress ports need hold cells on every bit by their budget: the port
+delay's minimum of 0 counts from the mean clock arrival at the top's
+registers, with no credit for the clock path that the port shares with the
+slice's registers, and the slice's input registers are clocked about as late
+as that mean. Run r10 records the causes and the fixes. The north pair
 (``u_slice0`` and ``u_slice4``) passes the keep-out on either side on M5 and
 over it on M7.
 

@@ -100,3 +100,23 @@ file.
      - none short of tracks
      - 0 router markers, 0 judged deck markers
      - 17,701 top, 16,062 slice
+   * - r09
+     - ``323e7f9``
+     - both, rebuilt after the move into hooks
+     - GDS, ``--only slack`` of the top
+     - +76.6 (top)
+     - 0
+     - +5.2 (top, FF)
+     - none short of tracks
+     - not run, layout equal to r08
+     - 17,701 top, 16,062 slice
+   * - r10
+     - ``6f11a59``, ``20ef4e7``, ``357ce49`` (layouts B, C, D)
+     - ``mre_top``, hold repairs
+     - GDS, ``--only slack,clocks`` of C and D, flat timing
+     - +78.2 (top, D), +79.5 (flat, D)
+     - 0
+     - +8.9 (top, FF, D), +7.8 (flat, FF, D)
+     - none short of tracks
+     - 0 router markers
+     - 16,636 top (D)
