@@ -120,3 +120,7 @@ file.
      - none short of tracks
      - 0 router markers
      - 16,636 top (D)
+
+The WNS, TNS and hold figures are estimates, because the SRAMs are timed
+from their typical-only view derated 10%, and the top's figures also rest on
+each slice's Liberty view and abstract.

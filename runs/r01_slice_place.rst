@@ -34,6 +34,9 @@ Results
    * - Hold at SS, ideal clocks
      - +14.0 ps
 
+The slack figures in this record are estimates, because the SRAMs are timed
+from their typical-only view derated 10%.
+
 The worst path is the 16-bit saturating corrected-error counter in the cell
 store, from ``u_cell_store.corrected_q[2]`` to ``corrected_q[7]``, through
 about twenty gates::

@@ -5,6 +5,9 @@ Run r02 placed the top from the RTL of commit ``7c78f46`` with the flow of
 ``d9fbf4f``, four threads, with each slice as an abstract and an SS timing
 view written from the slice's placed database (clocks ideal on both
 sides). Run r03 repeated it at commit ``4b131ed`` after one RTL change.
+Every slack in this record is an estimate, because each slice is timed from
+its Liberty view and abstract, and its SRAMs from their typical-only view
+derated 10%.
 
 .. image:: pictures/r02_top_place.png
    :width: 300

@@ -33,6 +33,10 @@ Results
      -
      - 273, 32.8
 
+The slacks, IR drops and power in this record are estimates, because the
+SRAMs are timed from their typical-only view derated 10% and their power is
+the specification's estimate.
+
 The tree is all RVT, 307 buffers, with the SRAM clock pins taken off before
 the tree and hung on the register tree after it, so that the macros'
 clocks arrive 56 to 79 ps ahead of the flops. Of the 15,458 placed cells,

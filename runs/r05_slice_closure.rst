@@ -6,6 +6,9 @@ outline derived from 53% utilization, 111.9 x 132 um. It was built from a
 clean slice build on the RTL of commit ``da2f6e0`` with the flow of commit
 ``17434e0``, and ``signoff run signoff/mre_slice.toml`` ran whole in
 21 minutes.
+The slacks and IR drops in this record are estimates, because the SRAMs are
+timed from their typical-only view derated 10% and their power is the
+specification's estimate.
 
 .. image:: pictures/r05_slice_routed.png
    :width: 400

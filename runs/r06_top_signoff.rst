@@ -104,6 +104,10 @@ session, the slices by ``read_spef -path``. Worst slack in ps:
      - +9.6
      - +9.0
 
+Every slack in this record is an estimate, because the SRAMs are timed from
+their typical-only view derated 10%, and the top-alone figures also rest on
+each slice's Liberty view and abstract.
+
 The only hold miss is ``scan_in[17]`` into the scan input of
 ``u_reset.core_rst_n_q``. The port's budget counts from the mean clock
 arrival, which flat timing takes over the slices' 37,296 flops as well,

@@ -1,5 +1,5 @@
 r07: top grid vias, slice clock balance and hold ECO
-===================================================
+====================================================
 
 The top was laid out again on the RTL of commit ``da2f6e0`` and the flow of
 commit ``3c766a5``, with the routed slices of r05, and then run through
@@ -7,6 +7,10 @@ commit ``3c766a5``, with the routed slices of r05, and then run through
 had its own whole run again first, on commit ``645d349``, because the
 testbench changed (see below). The project's own checks ran on the same
 final netlists and parasitics.
+The slacks, IR drops and power in this record are estimates, because the
+SRAMs are timed from their typical-only view derated 10% and their power is
+the specification's estimate. The top's own slacks also rest on each slice's
+Liberty view and abstract.
 
 .. image:: pictures/r07_top_routed.png
    :width: 300

@@ -1,11 +1,15 @@
 r08: both levels rebuilt from an empty build folder, and the IR drop of every slice copy
-=======================================================================================
+========================================================================================
 
 Both levels were laid out again from the committed files of commit
 ``633b283`` into an empty ``build/`` on a new machine, and each ran through
 its whole ``signoff run``. The own checks then ran on the same build, with
 the IR check of commit ``2be63c2``, which measures every slice copy. Nothing
 in the RTL, the constraints or the flow changed between r07 and this run.
+The slacks, IR drops and power in this record are estimates, because the
+SRAMs are timed from their typical-only view derated 10% and their power is
+the specification's estimate. The top's own slacks also rest on each slice's
+Liberty view and abstract.
 
 .. image:: pictures/r08_top_routed.png
    :width: 300

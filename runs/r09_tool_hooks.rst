@@ -1,5 +1,5 @@
 r09: both levels rebuilt after the layout tool's own commands moved into hooks
-===========================================================================
+==============================================================================
 
 The flow scripts used five commands and options that only the layout tool
 has, and the Makefile read its global-route overflow messages. They now
@@ -75,6 +75,9 @@ figures of r08 to the last digit::
 
   PASS  slack        36 of 36 items passed, 153 s
   figures: period_ns=1.176 setup_slack_ns=0.076616 hold_slack_ns=0.005236
+
+Both slacks are estimates, because each slice is timed from its Liberty view
+and abstract, and its SRAMs from their typical-only view derated 10%.
 
 Since the layouts, netlists, parasitics and views of both levels are those
 of r08, the other sign-off figures of r08 stand for them. The whole runs of

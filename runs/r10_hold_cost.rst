@@ -6,6 +6,10 @@ turned another 1,050 port buffers and repeaters into delay cells. This run
 counted them per bus, read the worst hold path of every bus, found where the
 cells went and why, and changed the top's repairs where a cause was found.
 The slice, the RTL, the constraints and the floorplan did not change.
+The slacks and power in this record are estimates, because the SRAMs are
+timed from their typical-only view derated 10% and their power is the
+specification's estimate. The top's own slacks also rest on each slice's
+Liberty view and abstract.
 
 .. image:: pictures/r10_top_routed.png
    :width: 300
