@@ -67,7 +67,8 @@ results: signoff
 # Figures of a new layout into runs/signoff.csv, from the checks that make
 # them. A release run (SIGNOFF_ARGS=--release) compares its figures with
 # the record and refuses to write it, so a new layout is recorded first and
-# the file committed.
+# the file committed. The top's power check reads the slice's whole run,
+# so that run goes first.
 RECORD_CHECKS = bench,size,placement,routing,power,slack,constrained,exceptions
 .PHONY: record-slice record-top
 record-slice: $(SLICE)/final/mre_slice.def

@@ -13,16 +13,16 @@ mre_slice,synth_cells,11072
 mre_slice,timed_endpoints,25342
 mre_slice,wire_length_um,168394
 mre_top,bench_egress_fill_pct,100
-mre_top,cell_area_um2,2314.17
+mre_top,cell_area_um2,2255.96
 mre_top,core_area_um2,166178
 mre_top,die_area_um2,166240
 mre_top,excepted_endpoints,336
 mre_top,exceptions,27
-mre_top,hold_slack_ns,0.005236
+mre_top,hold_slack_ns,0.008928
 mre_top,max_delays_ns,11.176
 mre_top,period_ns,1.176
-mre_top,power_mw,160.447
-mre_top,setup_slack_ns,0.076616
+mre_top,power_mw,160.219
+mre_top,setup_slack_ns,0.078198
 mre_top,synth_cells,9018
 mre_top,timed_endpoints,19379
-mre_top,wire_length_um,402405
+mre_top,wire_length_um,400922
