@@ -297,8 +297,10 @@ $(TOP)/pictures/mre_top.png: $(TOP)/final/mre_top.def flow/mre_top/picture.tcl
 # the final top, in both modes at FF and SS
 hold-report-top: $(TOP)/final/mre_top.def flow/mre_top/hold_report.tcl
 	@mkdir -p $(TOP)/hold
-	$(foreach mode,func shift,$(foreach corner,FF SS,$(call top_hold_report,$(mode),$(corner))
-	))
+	$(call top_hold_report,func,FF)
+	$(call top_hold_report,func,SS)
+	$(call top_hold_report,shift,FF)
+	$(call top_hold_report,shift,SS)
 
 define top_hold_report
 	@TIMING_LIBS="$(call corner_libs,$(2)) $(TOP_SLICE)/mre_slice_$(shell echo $(2) | tr A-Z a-z).lib" \
@@ -316,9 +318,12 @@ clock-reference: $(TOP)/clock_reference.txt
 
 $(TOP)/clock_reference.txt: $(TOP)/final/mre_top.def $(SLICE)/final/mre_slice.def flow/common/clock_reference.tcl
 	@mkdir -p $(TOP)/clock_reference
-	$(foreach corner,SS TT FF,$(call clock_reference,mre_slice,$(corner),$(SLICE)/final,constraints/mre_slice_func.sdc,)
-	$(call clock_reference,mre_top,$(corner),$(TOP)/final,constraints/mre_top_func.sdc,$(TOP_SLICE)/mre_slice_$(shell echo $(corner) | tr A-Z a-z).lib)
-	)
+	$(call clock_reference,mre_slice,SS,$(SLICE)/final,constraints/mre_slice_func.sdc,)
+	$(call clock_reference,mre_slice,TT,$(SLICE)/final,constraints/mre_slice_func.sdc,)
+	$(call clock_reference,mre_slice,FF,$(SLICE)/final,constraints/mre_slice_func.sdc,)
+	$(call clock_reference,mre_top,SS,$(TOP)/final,constraints/mre_top_func.sdc,$(TOP_SLICE)/mre_slice_ss.lib)
+	$(call clock_reference,mre_top,TT,$(TOP)/final,constraints/mre_top_func.sdc,$(TOP_SLICE)/mre_slice_tt.lib)
+	$(call clock_reference,mre_top,FF,$(TOP)/final,constraints/mre_top_func.sdc,$(TOP_SLICE)/mre_slice_ff.lib)
 	@cat $(TOP)/clock_reference/*.log | grep -h '^clock_reference:' | sort > $@
 	@cat $@
 
