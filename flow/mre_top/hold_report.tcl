@@ -1,15 +1,6 @@
 # Top hold paths per bus at one corner
 
-foreach lib $::env(TIMING_LIBS) { read_liberty $lib }
-read_db $::env(LAYOUT)
-source $::env(PLATFORM_DIR)/setRC.tcl
-
-# Read the parasitics again after the constraints, as sign-off does
-read_spef $::env(SPEF)
-set ::clock_tree_built 1
-read_sdc $::env(TIMING_SDC)
-set_propagated_clock [all_clocks]
-read_spef $::env(SPEF)
+source [file join [file dirname [info script]] ../common/read_final.tcl]
 
 # Buses by the slice pins they end or start at: paths into a slice end at
 # its pin, paths out of it pass its pin

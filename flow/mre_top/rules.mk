@@ -295,7 +295,7 @@ $(TOP)/pictures/mre_top.png: $(TOP)/final/mre_top.def flow/mre_top/picture.tcl
 
 # Worst hold path and hold slack spread of each slice bus and port path on
 # the final top, in both modes at FF and SS
-hold-report-top: $(TOP)/final/mre_top.def flow/mre_top/hold_report.tcl
+hold-report-top: $(TOP)/final/mre_top.def flow/mre_top/hold_report.tcl flow/common/read_final.tcl
 	@mkdir -p $(TOP)/hold
 	$(call top_hold_report,func,FF)
 	$(call top_hold_report,func,SS)
@@ -316,7 +316,7 @@ endef
 # databases and their parasitics
 clock-reference: $(TOP)/clock_reference.txt
 
-$(TOP)/clock_reference.txt: $(TOP)/final/mre_top.def $(SLICE)/final/mre_slice.def flow/common/clock_reference.tcl
+$(TOP)/clock_reference.txt: $(TOP)/final/mre_top.def $(SLICE)/final/mre_slice.def flow/common/clock_reference.tcl flow/common/read_final.tcl
 	@mkdir -p $(TOP)/clock_reference
 	$(call clock_reference,mre_slice,SS,$(SLICE)/final,constraints/mre_slice_func.sdc,)
 	$(call clock_reference,mre_slice,TT,$(SLICE)/final,constraints/mre_slice_func.sdc,)
