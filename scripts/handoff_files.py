@@ -14,7 +14,7 @@ import tomllib
 # What each file of the folder is
 CONTENTS = [
     ("mre_top.gds", "GDS of mre_top with the eight mre_slice copies merged"),
-    ("mre_top.lef", "abstract of mre_top: pins as routed, M1 to M7 blocked, a VDD or VSS port on M9 at each bump"),
+    ("mre_top.lef", "abstract of mre_top: pins as routed, M1 to M7 blocked where used, M8 blocked whole, a VDD or VSS port on M9 at each bump"),
     ("mre_slice.lef", "abstract of mre_slice: pins as routed, M1 to M5 blocked"),
     ("mre_*_SS.lib", "timing view at SS, written in a session with that corner alone"),
     ("mre_*_TT.lib", "timing view at TT, written in a session with that corner alone"),
