@@ -165,8 +165,9 @@ tolerance adds up:
        The layout tool gives the OA222x2 cell on that path 77.4 ps, cell
        and wire, and ``sta`` 72.3 ps. The cause was not isolated
 
-The sum, 7.9 ps, is rounded up to 8 ps. The differences on the final
-layouts of run r08:
+The sum, 7.9 ps, is rounded up to 8 ps. The bounds were measured on the
+final layouts of run r08. On those of release 1.0 (run r11), whose top has
+other hold cells, the differences were:
 
 .. list-table::
    :header-rows: 1
@@ -194,18 +195,18 @@ layouts of run r08:
    * - ``mre_top``
      - SS
      - 14,716
-     - -0.3 to +0.5, ``rst_n`` +5.5
-     - -1.2 to +1.6
+     - -0.3 to +0.6, ``rst_n`` +5.5
+     - -1.2 to +1.5
    * - ``mre_top``
      - TT
      - 14,716
-     - -0.2 to +0.7, ``rst_n`` +3.7
-     - -0.7 to +1.0
+     - -0.2 to +0.7, ``rst_n`` +3.6
+     - -0.7 to +0.8
    * - ``mre_top``
      - FF
      - 14,716
      - -0.2 to +0.4, ``rst_n`` +2.6
-     - -0.5 to +0.8
+     - -0.5 to +0.7
 
 The bad inputs lie well outside it. The slice's FF view compared as its SS
 view differs by more than 8 ps on 3,784 of its 3,816 arcs, and by 194 ps or

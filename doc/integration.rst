@@ -3,35 +3,99 @@ Integration notes
 
 The engine is delivered as one hard block, ``mre_top``, with its eight
 ``mre_slice`` partitions inside its GDS. This page tells you what to connect
-around it and which views to use.
+around it, which views to use and how each was made and checked. Figures
+name the run that made them. Run r11 is release 1.0 (runs/README.rst).
 
-Hand-off views
---------------
+Making the views
+----------------
 
 .. list-table::
    :header-rows: 1
 
-   * - View
-     - Made by
-     - Use
-   * - GDS of ``mre_top`` with the slices merged
-     - ``make gds``
-     - chip assembly
-   * - LEF abstract of ``mre_top``, and of ``mre_slice``
-     - ``make abstracts``
-     - placement and routing at the chip level
-   * - Liberty views at SS, TT and FF
-     - ``make abstracts``
-     - chip-level timing
-   * - Netlists and SPEF of both levels
-     - ``make signoff``
-     - flat timing
-   * - SDC per mode
-     - committed in constraints/
-     - the block's budgets
-   * - Bus plan
-     - doc/bus_plan.rst
-     - the partition-to-spine buses
+   * - Command
+     - What it does
+   * - ``make signoff``
+     - builds both levels from the committed files to GDS, the top's hold
+       ECO included, runs the whole sign-off of the slice and then of the
+       top, and the project's own checks, and ends with one verdict line
+       for each level and one for the checks. ``SIGNOFF_ARGS="--release
+       --record"`` gives both whole runs the release bars and records their
+       figures
+   * - ``make handoff``
+     - writes ``build/handoff/`` from the last routed databases, with a
+       manifest, and reads the top's views back in a small chip-level
+       session
+   * - ``make checks``
+     - the project's own checks (doc/checks.rst), among them the Liberty
+       views against their layouts and the pin order against the routed top
+   * - ``make clock-reference``
+     - the clock reference of the port budgets below, from the final
+       databases
+   * - ``make pin-order``
+     - writes the pin order tables (doc/pin_order.rst) from the routed top
+
+Hand-off views
+--------------
+
+``make handoff`` writes these files into ``build/handoff/`` with a
+manifest (``MANIFEST.txt``) that gives each file's size, SHA-256, the commit
+and the run it came from. Nothing of it is committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Made from
+     - How it was checked
+   * - ``mre_top.gds``
+     - the flow's final GDS, with the eight slices merged
+     - read with KLayout: eight ``mre_slice`` instances, and the slice cell
+       has the shapes per layer, the instances and the outline of the
+       slice's own GDS. The SRAM cells have no geometry in either, since
+       the PDK gives none
+   * - ``mre_top.lef``
+     - the top's routed database: pins as routed, M1 to M7 blocked where
+       used, M8 blocked over the whole outline, one M9 supply port at each
+       bump (66 a rail)
+     - every bump must stand on an M9 strap of its rail; read back with a
+       small chip netlist in OpenROAD
+   * - ``mre_slice.lef``
+     - the slice's routed database: pins as routed, M1 to M5 blocked
+     - the top's layout and sign-off use it
+   * - ``mre_top_SS.lib``, ``_TT``, ``_FF``
+     - the top's routed database and SPEF, one corner per session, from the
+       functional SDC without its driving cells, with the slice's view of
+       the same corner
+     - ``check-liberty``: every port arc against ``sta`` on the final
+       netlist and SPEF, within 8 ps. The SS view is read back in the chip
+       session
+   * - ``mre_slice_SS.lib``, ``_TT``, ``_FF``
+     - as above, for the slice
+     - ``check-liberty``, within 8 ps
+   * - ``mre_top.v``, ``mre_slice.v``, ``mre_top.spef``, ``mre_slice.spef``
+     - the final netlists and parasitics. The PDK has one extraction rule
+       set, so one SPEF serves every corner
+     - flat timing and ``check-liberty`` read them
+   * - ``mre_top_func.sdc``, ``_shift``, ``mre_slice_func.sdc``, ``_shift``
+     - the committed SDC as the timer resolves it on the final netlist and
+       SPEF with the three corners loaded, in ps and fF
+     - no ``source`` command and no path of this machine in it, and read
+       back without a warning in a fresh ``sta`` session with the netlist
+       linked. That it times the same as the committed SDC is not checked
+   * - ``mre_slice_budgets.csv``
+     - the slice's port budgets of signoff/mre_slice.toml, per mode, in ns
+     - not checked
+   * - ``bus_plan.rst``, ``pin_order.rst``, ``pin_order.csv``
+     - copies of the bus plan and the pin order tables
+     - ``check-bus-plan`` and ``check-pin-order`` against the routed top
+
+The views' constraint arcs hold the block's derates, and their delay arcs are
+nominal, so that your timer derates them as any cell. Neither holds the
+block's clock uncertainty. Each output pin's capacitance already counts the
+block's own wire (up to 14 fF on ``egrN_beat``), and your timer adds it to
+the outside load. The reference register of each budget in the written SDC
+is the one nearest the mean clock arrival at all three corners together, so
+it can differ from the one that sign-off takes at each corner alone.
 
 Port logic
 ----------
@@ -41,28 +105,157 @@ ports 0 to 3 on the west edge from north to south and 4 to 7 on the east
 edge. Each top-level port pin stands level with its slice pin, so the bit
 order follows the slice's orientation: bits ascend from south to north beside
 slices 0, 1, 4 and 5, and from north to south beside slices 2, 3, 6 and 7,
-which are flipped north to south. The port logic must meet the budgets of the
-interface specification (530 ps on the ingress, 590 ps on the egress, from
-the mean clock arrival at the block's registers).
+which are flipped north to south. The pin order tables give every pin's edge,
+layer, position and order along the edge. They are generated from the routed
+top, and ``make checks`` compares them with it.
+
+The port logic must meet the budgets of the interface specification: 530 ps
+on the ingress and 590 ps on the egress, 650 ps on ``uc_hold`` and
+``uc_sof``, and 4 ns on APB, each inside the block from the clock reference
+below. Its hold budget is 0 ps from the same reference: data may change at
+the reference instant at the earliest.
 
 The port logic must reset with ``core_rst_n``, not with the chip's reset
 alone, because a core reset can happen while the rest of the chip keeps
 running. The upstream then drops its credits and any partly sent cell, and
 the downstream drops any partly received copy and returns its buffer's
-credits from the first cycle in which ``core_rst_n`` is high.
+credits from the first cycle in which ``core_rst_n`` is high. The interface
+specification (section Resets) gives the cycles.
 
-Clocks, resets and test
------------------------
+Clock reference of the budgets
+------------------------------
 
-``clk`` and ``pclk`` enter at the south edge, on the spine's axis. ``rst_n``
-and ``presetn`` are asynchronous and are synchronized inside the block.
+A budget counts from the mean clock arrival at the registers of its level,
+taken midway between the early and the late arrival of each register, as
+sign-off takes it. For ``mre_top`` these are the spine's own flops (2,386 on
+``clk`` and 69 on ``pclk``). For ``mre_slice`` they are the slice's 4,662
+flops, from its own clock pin, and its port budgets are those of
+signoff/mre_slice.toml (the hand-off's budget table). The arrivals below
+count from the block's clock pin, from the final databases and their
+parasitics of run r11.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Clock
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+   * - ``mre_top``
+     - ``clk``
+     - 658.1
+     - 472.5
+     - 367.3
+   * - ``mre_top``
+     - ``pclk``
+     - 153.8
+     - 109.0
+     - 83.7
+   * - ``mre_slice``
+     - ``clk``
+     - 283.7
+     - 199.5
+     - 152.7
+
+The chip's clock must therefore reach the block's ``clk`` pin that much
+before the port logic's own register clock, or the difference must be taken
+out of the budgets. The slices' registers are clocked 8 to 22 ps after the
+spine's at SS (run r11), and inside the block that is closed by flat timing.
+
+Resets
+------
+
+``rst_n`` and ``presetn`` are asynchronous and are synchronized inside the
+block, each in its own domain. ``core_rst_n`` is low while the core is in
+reset, and it rises at the third ``clk`` edge after the one that first
+samples ``rst_n`` high. While only ``presetn`` is low, the core keeps
+switching. The interface specification (section Resets) gives the cycle of
+each step and what each port does during and after each reset.
+
+Test
+----
+
 ``test_mode`` must be 0 in functional operation and 1 during scan test, when
 it bypasses both reset synchronizers. ``scan_en`` is the shift enable of all
-19 chains and the test enable of every clock gate.
+19 chains and the test enable of every clock gate. Shift runs at 100 MHz on
+both clocks. Every chain inverts, because the scan flop stores its data
+inverted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Scan ports
+     - Chain
+     - Clock
+     - Flops
+   * - ``scan_in[2S+1:2S]``, ``scan_out[2S+1:2S]``
+     - slice S (0 to 7), two chains each
+     - ``clk``
+     - 2,331 each
+   * - ``scan_in[17:16]``, ``scan_out[17:16]``
+     - spine
+     - ``clk``
+     - 1,193 each
+   * - ``scan_in[18]``, ``scan_out[18]``
+     - APB block
+     - ``pclk``
+     - 69
+
+The lengths were read from the final netlists by the scan-shift check of
+run r11.
 
 Power
 -----
 
-The block's grid ends on M8 and M9 straps over the whole die. Each rail must
-be fed from the chip's bumps on a 50 um pitch. The IR-drop limit of 3% per
+The block has one supply, VDD and VSS. Its grid ends on M8 and M9 straps
+over the whole die, and each rail must be fed from the chip's bumps on a
+50 um pitch: VDD on the M9 straps at x = 35.4 um and every 50 um east of it,
+VSS at x = 10.4 um and every 50 um east, each bump 16 um wide. The top's LEF
+abstract gives the bump sites as supply pins. The IR-drop limit of 3% per
 rail is shared as 0.75% within a slice and 2.25% at the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Power at TT, workload
+     - Static IR drop, VDD / VSS
+     - Limit
+   * - ``mre_slice``, each copy
+     - 18.8 mW
+     - 0.56% / 0.51% as ``u_slice0``, 0.64% / 0.56% at the worst copies
+       (``u_slice1``, ``u_slice5``)
+     - 0.75%
+   * - ``mre_top`` with its slices
+     - 160.2 mW
+     - 1.73% / 1.72%
+     - 2.25%
+   * - Both levels added, the worst copy
+     -
+     - 2.36% / 2.28%
+     - 3%
+
+The figures are from run r11 and are estimates, because the SRAMs' power is
+the specification's estimate. The drop at the top is fed only at the bumps,
+and each slice copy is fed where the top's via stacks land on it.
+
+Not analysed
+------------
+
+* Crosstalk. The layout tool's buffering against crosstalk is turned off,
+  and no noise or crosstalk-delay analysis ran. The timing of both levels
+  counts couplings as grounded capacitance.
+* Deck DRC beyond a sample. A sign-off run checks the deck on a sample of
+  windows; runs r08 and r11 give how many.
+* SRAM timing. The three macros have a typical view alone, which is
+  derated by 10% at SS and FF. Every timing figure of a path into or out of
+  an SRAM is an estimate for that reason.
+* SRAM power. Their power for IR analysis is the specification's estimate
+  (1.5 mW for each 64x256 and 256x128, 0.3 mW for each 64x28), so every IR
+  figure is an estimate.
+* The top timed through the slice's views. Sign-off times the top with the
+  slices as their Liberty views, so the top's own slack figures are
+  estimates for paths into and out of the slices. Flat timing of both
+  levels' netlists and parasitics is the project's own check
+  (``make checks``).

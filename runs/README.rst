@@ -120,6 +120,17 @@ file.
      - none short of tracks
      - 0 router markers
      - 16,636 top (D)
+   * - r11
+     - ``11c8fa3``, layouts of ``be57257``
+     - both, release 1.0 from an empty build folder
+     - GDS, whole sign-off of both levels with ``--release`` (PASS), own
+       checks, hand-off
+     - +78.2 (top), +83.5 (slice), +79.5 (flat)
+     - 0
+     - +8.9 (top, FF), +8.6 (slice, FF), +7.8 (flat, FF)
+     - none short of tracks
+     - 0 router markers, 0 judged deck markers
+     - 16,636 top, 16,062 slice
 
 The WNS, TNS and hold figures are estimates, because the SRAMs are timed
 from their typical-only view derated 10%, and the top's figures also rest on

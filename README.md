@@ -8,81 +8,106 @@ built in ASAP7 for 850 MHz at the SS corner: a north-south spine with the
 arbiter, the 8x8 crossbar of 128-bit beats and the APB block, and eight
 copies of one hardened port slice, each with four SRAM macros.
 
-<img src="runs/pictures/r07_top_routed.png" width="220" alt="mre_top routed">
+<img src="runs/pictures/r11_top_routed.png" width="220" alt="mre_top routed">
+
+## Release 1.0
+
+Release 1.0 is commit `11c8fa3`. Run r11 built both levels in a fresh clone
+with an empty build folder (the layouts by commit `be57257`, whose flow is
+the same), recorded the top's new figures, and then `make signoff
+SIGNOFF_ARGS=--release` on `11c8fa3` said SIGNOFF PASS for `mre_slice` and
+for `mre_top` with the release bars, and the own checks passed. `make
+handoff` wrote the hand-off views from the same build. runs/r11_release.rst
+gives the commands, times and figures. Later commits change documents and
+analysis targets only.
 
 ## Targets
 
-Figures are from the runs named, whose records and commits are in
-runs/README.rst. Both levels are signed off. `signoff run` said SIGNOFF PASS
-for `mre_slice` on commit `645d349` and for `mre_top` on commit `ee46ad6`
-(layout from the flow of `3c766a5`), in run r07. Run r08 rebuilt both levels
-from an empty build folder on commit `633b283`, with no change to the RTL,
-constraints or flow, and both whole runs said SIGNOFF PASS again with the
-same figures. After a testbench change, both whole runs said SIGNOFF PASS
-once more on commit `c101465`, on the same layouts, and the own checks
-passed on the same build.
+Figures are from run r11 unless named. Timing, power and IR figures are
+estimates, because the SRAMs have a typical-only timing view (derated 10%)
+and an estimated power, and the top is signed off with the slices as their
+timing views.
 
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| Saturation fill (`bench_egress_fill_pct`) | at least 95% | 100% (bench and model) | r07 |
-| Residue latency, R to updated R | at most 4 cycles | 4, on the final netlist | own latency check, r07 |
-| Copy latency, grant to egress buffer | at most 6 cycles | 3, on the final netlist | own latency check, r07 |
-| Slice setup at SS / hold at FF | 0 or better | +83.5 ps / +8.6 ps | r05, again in r07 |
-| Top setup at SS / hold at FF | 0 or better | +76.6 ps / +5.2 ps | r07 |
-| Flat timing across both levels | 0 or better | setup +81.0 ps, hold at SS +31.5 ps, hold at FF +3.4 ps | own flat-timing check, r07 |
-| SLVT share | at most 25% per level | slice 0.03%, top 3.6% | r07 |
-| Static IR drop | 0.75% slice, 2.25% top, 3% summed | slice 0.56% / 0.51% fed as `u_slice0`, 0.64% / 0.56% at the worst copy; top 1.86% / 1.72%; summed with the worst copy 2.49% / 2.29% (VDD / VSS) | r07, copies and sum r08 |
-| Power at TT, workload | none given | 18.8 mW a slice, 160.4 mW in all | r07 |
-| Slice outline at 53% | fixed at RTL freeze | 111.9 x 132 um, 53.06% | r05 |
-| DRC and LVS | clean | clean at both levels | r07 |
-| Coverage | 90% of lines and branches | top 97.3% / 99.5%, slice 94.2% / 98.2% | r07 |
-| Mutants | 85% and 70% | top 29 of 30 and 20 of 20, slice 28 of 30 and 20 of 20 | r07 |
-| Slice size | estimate 24,000 cells | 11,072 after synthesis, 16,062 placed | r05 |
-| Top size | estimate 16,000 cells | 17,701 after the hold ECO | r07 |
+| Target | Limit | Measured |
+|---|---|---|
+| Saturation fill (`bench_egress_fill_pct`) | at least 95% | 100% (bench and model) |
+| Residue latency, R to updated R | at most 4 cycles | 4 on the final netlist (own check) |
+| Copy latency, grant to egress buffer | at most 6 cycles | 3 on the final netlist (own check) |
+| Slice setup at SS / hold at FF | 0 or better | +83.5 ps / +8.6 ps |
+| Top setup at SS / hold at FF | 0 or better | +78.2 ps / +8.9 ps |
+| Flat timing across both levels (own check) | 0 or better | setup +79.5 ps, hold at SS +31.5 ps, hold at FF +7.8 ps, both modes |
+| SLVT share | at most 25% per level | slice 0.0%, top 3.8% |
+| Static IR drop | 0.75% slice, 2.25% top, 3% summed | slice 0.56% / 0.51% as `u_slice0`, 0.64% / 0.56% at the worst copy; top 1.73% / 1.72%; summed 2.36% / 2.28% (VDD / VSS) |
+| Power at TT, workload | none given | 18.8 mW a slice, 160.2 mW in all |
+| Slice outline at 53% | at most 14,771 um2 (111.9 x 132 um, fixed at RTL freeze) | 14,770.8 um2, 53.06% |
+| DRC and LVS | clean | clean at both levels, the deck on a sample of windows (36 of the slice's 168, 342 of the top's 1,710) |
+| Coverage | 90% of lines and branches | top 97.3% / 99.5%, slice 94.2% / 98.2% |
+| Mutants | 26 of 30 and 14 of 20 | top 29 of 30 and 20 of 20, slice 28 of 30 and 20 of 20 |
+| Slice size | estimate 24,000 cells | 11,072 after synthesis, 16,062 placed |
+| Top size | estimate 16,000 cells | 16,636 placed, 740 of them hold buffers (r08: 17,701 and 1,805) |
 
 ## What is closed and what is open
 
-RTL freeze: the RTL was frozen at commit `da2f6e0`, with the slice outline
-fixed at 111.9 x 132 um (derived in doc/plan.rst, Slice outline). No RTL
-change has been made since. From then on every RTL change needs a reason
-from a report, a review or a failing test.
+The specification, interface, bus plan, integration notes and design review
+are closed, and the RTL has been frozen since commit `da2f6e0`, with the slice
+outline fixed at 111.9 x 132 um (doc/plan.rst, Slice outline). The outline
+is a goal of the slice's locked limits, which its whole run met.
 
-Closed:
+Closed in release 1.0:
 
-- The specification (doc/plan.rst), the interface (doc/interface.rst), the
-  bus plan, the integration notes, the design-review table and the own
-  checks' table (doc/checks.rst).
-- The reference model and its tests, and the twelve-run testbench, which
-  agree on the saturation fill. The SRAM models can flip stored bits, which
-  reaches every column of the payload corrector.
-- The RTL of both levels at full size, with `EGRESS_DEPTH` = 15.
-- Both levels through routing and GDS with scan, clock gates and clock
-  trees, the slice's abstract and timing views, the top's hold repair by ECO
-  on the routed database, and a whole sign-off run of each level that says
-  SIGNOFF PASS, with figures in runs/signoff.csv. signoff/pending is empty.
-- The project's own checks: scan shift through all 19 chains, no unknown
-  control output after reset, cell mix, summed IR drop with the slice's ir
-  check run at each of its eight places in the top, the bus plan against
-  the routed top, both latencies on the final netlist, and flat timing.
-- A rebuild of every result from the committed files into an empty build
-  folder (r08), which gave the same sign-off figures as r07.
+- Both levels through GDS and both whole sign-off runs with the release
+  bars (SIGNOFF PASS, r11), signoff/pending empty, and the own checks:
+  scan shift through all 19 chains, no unknown control output after reset,
+  cell mix, summed IR drop with the slice's ir check at each of its eight
+  places, the bus plan and the pin order against the routed top, both
+  latencies on the final netlist, flat timing, and the Liberty views against
+  their layouts.
+- The hand-off views (`make handoff`), read back in a chip-level session.
+- The layout tool's own commands and messages live in hooks under tools/,
+  and the flow keeps to OpenROAD's commands (r09, which rebuilt both levels
+  equal to r08).
+- The hold cost at the spine (r10): the routed repair no longer pads ends
+  that meet its margin, the repair at global route no longer pads on clock
+  estimates that routing moves, and the routed margin covers the measured
+  spread between the flow's extraction and sign-off's. The top lost 1,065
+  hold buffers and 604 delay cells, and its hold at FF rose from +5.2 to
+  +8.9 ps.
 
 Open and not checked:
 
-- The deck DRC of a sign-off run checks a sample of windows. With further
-  seeds (`make drc-review`, r08), it has passed on 92 of the slice's 168
-  windows and on 969 of the top's 1,710. The other windows have not been
-  checked.
+- The deck DRC of a sign-off run checks a sample of windows. Over the
+  seeds run so far (`make drc-review`, r08) it has passed on 92 of the
+  slice's 168 windows and on 969 of the top's 1,710 for the layout of r08.
+  The top of release 1.0 was checked on the 342 windows of its own run
+  alone.
 - Three mutants survive (two at the slice, one at the top), within both
-  bars. Each changes behaviour only under clock or reset relations that the
-  top never produces. tb/README.rst, Known weaknesses, gives the reasoning:
-  for the slice's two, reading and a random simulation; for the top's,
-  reading alone. None of it is a proof.
-- Flat timing is the project's own check. Sign-off times the top through
-  the slices' Liberty views and does not judge it.
+  bars. tb/README.rst, Known weaknesses, gives the reasoning, which is not
+  a proof.
+- Flat timing and the Liberty check are the project's own checks. Sign-off
+  times the top through the slices' Liberty views. The Liberty check holds
+  the port arcs within 8 ps and does not compare the clock pins' arcs.
+- Crosstalk was not analysed, and the SRAMs' timing and power are
+  estimates (doc/integration.rst, Not analysed).
+- The ingress ports still need about 880 hold buffers and delay cells, by
+  their budget's hold minimum of 0 ps (r10, Causes). About 195 hold buffers
+  on `xbi_beat` come from clock estimates before routing and meet hold with
+  room once routed.
+- The SDC that `make handoff` writes is checked to read cleanly, not to time
+  the same as the committed SDC.
 
-The sign-off command itself was not found at fault anywhere, so no item is
-open for a tool reason.
+Sign-off refuses `--record` together with `--release`, so a release records
+its figures in a run of its own first (r11). That is the command's rule, not
+a fault, and no item is open for a tool reason.
+
+## Hand-off
+
+`make handoff` writes `build/handoff/` from the last routed databases: the
+top's GDS with the slices merged, LEF abstracts of both levels with the top's
+bump sites as supply ports, Liberty of both levels at SS, TT and FF, final
+netlists and SPEF, the SDC of each level and mode with every value resolved,
+the slice's port budgets, the bus plan, the pin order tables and a manifest.
+doc/integration.rst tells you what to connect, how each view was made and
+checked, and the clock reference of every budget.
 
 ## Building
 
@@ -92,14 +117,23 @@ the project's sign-off and is not part of this repository.
 
 | Command | What it does |
 |---|---|
-| `make` | synthesizes and places both levels |
-| `make final-slice views-slice` | the slice to GDS, abstract and timing views |
-| `make final-top` | the top to GDS, with the slices merged and the hold ECO (`make eco-top`) |
-| `make signoff-slice`, `make signoff-top` | the whole sign-off of one level |
+| `make signoff` | both levels from the committed files to GDS, the top's hold ECO included, the slice's whole sign-off run beside the top's layout, the top's whole run, and the own checks, with one verdict line each (about two hours on 15 cores, most of it the top's deck DRC) |
+| `make record-slice`, `make record-top` | a new layout's figures into runs/signoff.csv; the top's after the slice's whole run |
+| `make signoff SIGNOFF_ARGS=--release` | the same with the release bars, which compare the figures with the committed runs/signoff.csv |
+| `make handoff HANDOFF_RUN="rNN"` | the hand-off views, their manifest and the read-back |
 | `make checks` | the project's own checks (doc/checks.rst) |
-| `make results` | every result in turn: both layouts, both whole sign-off runs, the own checks (about two and a half hours on 15 cores, most of it the top's deck DRC; r08 ran its steps, not the target in one go) |
-| `make drc-review DRC_LEVEL=mre_slice DRC_SEEDS="2 3"` | the deck DRC of a level on further samples of windows (`signoff run --only drc --seed N`), and the windows counted over the runs; a review, not a sign-off |
+| `make final-slice views-slice`, `make final-top` | one level to GDS, the slice with its abstract and timing views |
+| `make signoff-slice`, `make signoff-top` | the whole sign-off of one level |
+| `make hold-report-top`, `make clock-reference` | hold paths per bus of the final top; the clock reference of the port budgets |
+| `make pin-order PIN_ORDER_SOURCE="run rNN, commit X"` | the pin order tables from the routed top |
+| `make drc-review DRC_LEVEL=mre_slice DRC_SEEDS="2 3"` | the deck DRC of a level on further samples of windows; a review, not a sign-off |
 | `make ci` | the tests that CI runs |
+
+A release of a new layout takes three steps: `make signoff` (or the two
+layouts and the slice's whole run), `make record-top` and, for a new slice
+layout, `make record-slice`, with runs/signoff.csv committed, and then
+`make signoff SIGNOFF_ARGS=--release`, which finds the layouts built.
+Sign-off refuses `--record` together with `--release`.
 
 Make `build/` a link to a folder outside the checkout before the first run,
 because the flow writes several gigabytes there.
@@ -107,11 +141,14 @@ because the flow writes several gigabytes there.
 ## Tests
 
 The test command is `make ci`. It runs the model's tests, the fault cases of
-the project's own checks, `signoff run --only lock,design,bench,mutants` at
-both levels, the slice flow through placement with its checks, the
-equivalence proof, and `signoff run --early` on both levels, and ends with a
-line `N passed, N failed`. A level whose only failures stand in
-signoff/pending counts as passing there (SIGNOFF OPEN).
+two of the project's own checks, `signoff run --only
+lock,design,bench,coverage,mutants` at the top and `--only
+lock,design,coverage,mutants` at the slice, the slice flow through
+placement with its checks, the equivalence proof, and `signoff run --early`
+on both levels, and ends with a line `N passed, N failed`. A level whose only
+failures stand in signoff/pending counts as passing there (SIGNOFF OPEN).
+`make test-checks` and `make test-handoff` run the other checks on their bad
+inputs; CI does not run them.
 
 ## Layout of the repository
 
@@ -120,11 +157,12 @@ signoff/pending counts as passing there (SIGNOFF OPEN).
 | rtl/ | SystemVerilog of both levels |
 | tb/ | the top-level testbench and the macro models |
 | model/ | the reference model |
+| designs/ | the design descriptions of both levels |
 | constraints/ | one SDC per mode and level |
 | flow/ | floorplan, power grid, scan, clock tree and routing scripts, per level |
-| scripts/ | the project's own checks and the floorplan check |
+| scripts/ | the project's own checks, the hand-off and the floorplan check |
 | tools/ | everything that names the synthesis, layout, simulation and equivalence tools |
 | signoff/ | sign-off configurations, the locked limits and the pending list |
-| doc/ | specification, interface, bus plan, integration notes, design review, checks |
+| doc/ | specification, interface, bus plan, pin order, integration notes, design review, checks |
 | runs/ | the table of runs, a record of each, and the recorded sign-off figures |
 | tests/ | the project's own tests and their inputs |
