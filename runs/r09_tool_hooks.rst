@@ -4,8 +4,9 @@ r09: both levels rebuilt after the layout tool's own commands moved into hooks
 The flow scripts used five commands and options that only the layout tool
 has, and the Makefile read its global-route overflow messages. They now
 stand in hooks under ``tools/layout/`` and in ``tools/tools.mk``, and the
-flow reaches them through ``LAYOUT_*`` variables (tools/README.rst, Layout
-hooks). Nothing else changed, so the layout had to come out as in r08.
+flow reaches them through ``LAYOUT_*`` variables (the tool notes, section
+Layout hooks). Nothing else changed, so the layout had to come out as in
+r08.
 
 .. list-table::
    :header-rows: 1

@@ -50,7 +50,7 @@ timing views.
 
 The specification, interface, bus plan, integration notes and design review
 are closed, and the RTL has been frozen since commit `da2f6e0`, with the slice
-outline fixed at 111.9 x 132 um (doc/plan.rst, Slice outline). The outline
+outline fixed at 111.9 x 132 um (the plan, section Slice outline). The outline
 is a goal of the slice's locked limits, which its whole run met.
 
 Closed in release 1.0:
@@ -81,13 +81,13 @@ Open and not checked:
   The top of release 1.0 was checked on the 342 windows of its own run
   alone.
 - Three mutants survive (two at the slice, one at the top), within both
-  bars. tb/README.rst, Known weaknesses, gives the reasoning, which is not
-  a proof.
+  bars. The testbench notes, section Known weaknesses, give the reasoning,
+  which is not a proof.
 - Flat timing and the Liberty check are the project's own checks. Sign-off
   times the top through the slices' Liberty views. The Liberty check holds
   the port arcs within 8 ps and does not compare the clock pins' arcs.
 - Crosstalk was not analysed, and the SRAMs' timing and power are
-  estimates (doc/integration.rst, Not analysed).
+  estimates (the integration notes, section Not analysed).
 - The ingress ports still need about 880 hold buffers and delay cells, by
   their budget's hold minimum of 0 ps (r10, Causes). About 195 hold buffers
   on `xbi_beat` come from clock estimates before routing and meet hold with
