@@ -171,6 +171,12 @@ written again from this build with ``make pin-order`` (only their source
 line changed), and ``make clock-reference`` and ``make hold-report-top``
 gave the figures of doc/integration.rst and of r10's layout D.
 
+On the same build, ``make test-checks`` ran every own check on its good
+input and on its bad inputs (29 passed, 0 failed, 18 minutes), and
+``make test-handoff`` the hand-off's steps on theirs (5 passed, 0 failed).
+CI from a fresh clone of commit ``3e4369e`` with an empty ``HOME`` said
+``10 passed, 0 failed`` in 6 minutes.
+
 Not run or not checked
 ----------------------
 
