@@ -18,9 +18,12 @@ Making the views
      - builds both levels from the committed files to GDS, the top's hold
        ECO included, runs the whole sign-off of the slice and then of the
        top, and the project's own checks, and ends with one verdict line
-       for each level and one for the checks. ``SIGNOFF_ARGS="--release
-       --record"`` gives both whole runs the release bars and records their
-       figures
+       for each level and one for the checks. ``SIGNOFF_ARGS=--release``
+       gives both whole runs the release bars, which compare their figures
+       with runs/signoff.csv
+   * - ``make record-slice``, ``make record-top``
+     - write a new layout's figures into runs/signoff.csv, to be committed
+       ahead of a release run; the top's after the slice's whole run
    * - ``make handoff``
      - writes ``build/handoff/`` from the last routed databases, with a
        manifest, and reads the top's views back in a small chip-level
