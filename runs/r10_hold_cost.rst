@@ -201,8 +201,7 @@ the flow read within 15 ps of a miss, sign-off's SPEF read hold 5.7 ps worse
 to 5.1 ps better (median 3.9 ps better). r08 had hidden this, since its
 routed repair padded far past the margin. The routed repair's margin is
 therefore 11 ps: the 5 ps kept since the tree and 6 ps for that spread
-(layout D). Layout D is the layout of release 1.0 (r11), made again there
-from the release commit.
+(layout D). Layout D is the layout of release 1.0, made again in r11.
 
 Before and after
 ----------------
