@@ -183,9 +183,12 @@ Not run or not checked
 * ``--record`` and ``--release`` were not given to the same whole runs,
   which sign-off refuses. The record came from ``--only`` runs of the
   checks that make the figures.
-* The deck DRC of the top ran on 342 of its 1,710 windows and of the slice
-  on 36 of 168, as each whole run draws them; no further seed was run on
-  this top.
+* The deck DRC of the slice ran on 36 of its 168 windows, as its whole run
+  draws them; its layout is that of r08, whose further seeds covered 92.
+  The top's ran on 342 of 1,710 in its whole run, and on 702 distinct
+  windows with seeds 2 and 3 of ``make drc-review DRC_LEVEL=mre_top``
+  (both passed, about 58 minutes each, side by side). The other windows
+  were not checked.
 * The Liberty check compares the port arcs alone, not the clock pins' arcs,
   and the written SDC is checked to read cleanly, not to time the same as
   the committed one.

@@ -75,11 +75,10 @@ Closed in release 1.0:
 
 Open and not checked:
 
-- The deck DRC of a sign-off run checks a sample of windows. Over the
-  seeds run so far (`make drc-review`, r08) it has passed on 92 of the
-  slice's 168 windows and on 969 of the top's 1,710 for the layout of r08.
-  The top of release 1.0 was checked on the 342 windows of its own run
-  alone.
+- The deck DRC of a sign-off run checks a sample of windows. With further
+  seeds (`make drc-review`) it has passed on 92 of the slice's 168 windows
+  (r08, the same slice layout) and on 702 of the top's 1,710 for the top of
+  release 1.0 (r11). The other windows have not been checked.
 - Three mutants survive (two at the slice, one at the top), within both
   bars. The testbench notes, section Known weaknesses, give the reasoning,
   which is not a proof.
