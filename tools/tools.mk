@@ -93,6 +93,7 @@ export LAYOUT_CTS_SETTINGS_TCL = $(CURDIR)/tools/layout/cts_settings.tcl
 export LAYOUT_HOLD_REPAIR_TCL = $(CURDIR)/tools/layout/hold_repair.tcl
 export LAYOUT_ROUTED_REPAIR_TCL = $(CURDIR)/tools/layout/routed_repair.tcl
 export LAYOUT_PLACE_ARGS = -random_seed 1
+export LAYOUT_CROSSTALK_MODEL_TCL = $(CURDIR)/tools/layout/crosstalk_model.tcl
 
 # Global route verdict from the layout tool's overflow messages: no edge
 # may be short of tracks, and overflow may only eat into the layers'
@@ -105,3 +106,8 @@ define global_route_check
 	if grep 'GRT-9010' $(1) | tail -1 | grep -qv 'all have free tracks'; then \
 	  echo "global route: FAIL overflow without free tracks"; exit 1; fi
 endef
+
+# Coupled timing: the timer of each session and the model of switching
+# neighbours
+COUPLED_TIMER = $(LAYOUT_TOOL) -threads 2
+COUPLED_MODEL = $(LAYOUT_CROSSTALK_MODEL_TCL)
