@@ -28,7 +28,7 @@ CHECK_CELL_MODELS = $(CHECKS)/cells/asap7_cells.v
 CHECK_SIM_MODELS = $(abspath $(CHECK_CELL_MODELS) tb/cells/ICGx1_ASAP7_75t_R.sv $(wildcard tb/macros/*.sv))
 
 .PHONY: checks check-scan check-scan-slice check-scan-top check-reset-x check-reset-x-slice check-reset-x-top \
-        check-cell-mix check-ir check-bus-plan check-latency check-flat-timing check-flat-timing-slice \
+        check-cell-mix check-ir check-bus-plan check-latency check-flat-timing check-flat-timing-slice check-coupled-timing \
         check-placed-top check-pin-order pin-order test-checks ir-copies
 
 # Fail with a check's own prefix when an input is missing
@@ -46,7 +46,7 @@ endef
 
 checks:
 	$(call all_of,checks,check-scan check-reset-x check-cell-mix check-ir check-bus-plan check-latency check-flat-timing \
-	  check-pin-order check-liberty)
+	  check-coupled-timing check-pin-order check-liberty)
 
 # Cell models from Liberty, for both simulators
 $(CHECK_CELL_MODELS): scripts/cell_models.py scripts/netlist.py
@@ -212,6 +212,20 @@ check-flat-timing:
 	  --level mre_slice func $(CHECK_SLICE) --level mre_slice shift $(CHECK_SLICE) \
 	  --level mre_top func $(CHECK_TOP) --level mre_top shift $(CHECK_TOP) \
 	  $(FLAT_ARGUMENTS) --out $(FLAT_WORK)
+
+# Coupled timing of the top with its slices: each bus of the bus plan, the
+# slices' own paths, the spine's and the ports, without and with the layout
+# tool's model of switching neighbours
+COUPLED_WORK ?= $(CHECKS)/coupled_timing
+COUPLED_PLAN ?= doc/bus_plan.rst
+
+check-coupled-timing:
+	@echo "== coupled timing, mre_top with its slices"
+	@$(PYTHON) scripts/coupled_timing.py --top mre_top --netlist $(CHECK_SLICE_NETLIST) --netlist $(CHECK_TOP_NETLIST) \
+	  --top-spef $(CHECK_TOP_SPEF) --child-spef $(CHECK_SLICE_SPEF) --child-netlist $(CHECK_SLICE_NETLIST) \
+	  --children $(CHECK_SLICES) --mode func constraints/mre_top_func.sdc --mode shift constraints/mre_top_shift.sdc \
+	  --plan $(COUPLED_PLAN) --ss-libs "$(call corner_libs,SS)" --ff-libs "$(call corner_libs,FF)" \
+	  --timer "$(COUPLED_TIMER)" --model $(COUPLED_MODEL) --cpus $(CHECK_CPUS) --out $(COUPLED_WORK)
 
 # The same script on the slice alone, which must give the slice's own figures
 FLAT_SLICE_WORK ?= $(CHECKS)/flat_timing_slice

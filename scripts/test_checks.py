@@ -62,6 +62,13 @@ BAD = [
      "check-flat-timing-slice CHECK_SLICE_SPEF={work}/slow.spef FLAT_SLICE_WORK={work}/slow"
      " FLAT_SLICE_MODES='--mode func constraints/mre_slice_func.sdc'",
      "flat_timing: func   setup SS"),
+    ("coupled_timing", "a bus plan that names a pin the slice lacks",
+     None, f"check-coupled-timing COUPLED_PLAN={CASES}/coupled_timing/unknown_pin.rst COUPLED_WORK={{work}}/plan",
+     "coupled_timing: FAIL"),
+    ("coupled_timing", "the slice's parasitics three times over",
+     f"{CASES}/flat_timing/scale_spef.py build/mre_slice/final/mre_slice.spef {{work}}/triple.spef --factor 3",
+     "check-coupled-timing CHECK_SLICE_SPEF={work}/triple.spef COUPLED_WORK={work}/triple",
+     "coupled_timing: FAIL"),
     ("pin_order", "ing2_beat[5] and ing2_beat[6] on each other's location",
      f"{CASES}/pin_order/swap_bits.py build/mre_top/final/mre_top.def {{work}}/swapped.def",
      "check-pin-order CHECK_TOP_DEF={work}/swapped.def",
@@ -92,6 +99,7 @@ GOOD = [
     ("latency", "top netlist with its slices", "check-latency"),
     ("flat_timing", "slice alone, against its own figures", "check-flat-timing-slice"),
     ("flat_timing", "top with its slices", "check-flat-timing"),
+    ("coupled_timing", "top with its slices", "check-coupled-timing"),
     ("pin_order", "the pin order tables and the routed top", "check-pin-order"),
     ("liberty", "both levels' views at SS, TT and FF", "check-liberty"),
 ]
