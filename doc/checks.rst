@@ -93,6 +93,33 @@ Checks
        tool shows
      - no negative slack
      - ``check-flat-timing-slice``
+   * - Coupled timing
+     - Times the top with its eight slices flat in the layout tool, from
+       the same netlists and SPEFs as flat timing, in both modes at SS and
+       FF, first without and then with the layout tool's model of switching
+       neighbours (see `Coupled timing`_). Each bus of the bus plan, the
+       slices' own paths, the spine's own paths and each port interface is a
+       class. For each class and check it prints the worst slack in both
+       states, and it writes ``results.csv`` with the worst coupled endpoint
+       and the nets whose stages lose most slack along the class's ten worst
+       coupled paths, each timed again without the model along the same pins
+     - no negative coupled slack, setup at SS, hold at SS and FF
+     - ``check-coupled-timing``
+   * - Coupling screen
+     - Screens every static and quasi-static net of both levels for a
+       glitch from its neighbours: the resets (the reset ports, the reset
+       block's outputs, the slices' reset inputs and the slice's reset
+       registers), ``scan_en`` and ``test_mode``, the clock gates' enables,
+       the CSR lines into the slices and the group table's write-side pins,
+       each followed through buffers and inverters. For each net it takes
+       the coupled share of total capacitance from the SPEF, its longest
+       run beside one neighbour on the next track from the DEF's wires, and
+       its driver's holding resistance from the Liberty tables (see
+       `Coupling screen`_). It writes ``victims.csv`` with every net
+     - no net with a coupled share over 0.25 and a run over its length
+       limit
+     - ``check-coupling-screen``, which is not part of ``make checks``
+       while it fails (see the README)
    * - Pin order
      - Reads every signal pin of the top's DEF (its edge, from where its
        shape meets the die area, its layer, placed location and place in
@@ -213,6 +240,83 @@ view differs by more than 8 ps on 3,784 of its 3,816 arcs, and by 194 ps or
 more on every output. Parasitics three times over move every arc of the
 slice's SS view by 38 ps or more.
 
+Coupled timing
+--------------
+
+No sign-off check on this build machine analyses crosstalk, so the
+coupled timing comes from the layout tool's own model, which counts how
+neighbours whose timing windows meet a net put its late edges off and bring
+its early edges forward. The model is set to count coupled routed wires
+alone: the coupling factor is 2, which the tool describes as what a
+sign-off crosstalk analysis finds, and the factors on late and early data
+are 1, so that the tables stay as they are. The tool's fitted terms (its
+stacked-input delays, arc weights, edge kicks and the gate's share of early
+edges) and its layout parts are left out, because they have no basis in
+the wires. With the fitted terms in, release 1.0's worst coupled setup
+read 76 ps worse.
+
+The model reads each net's coupled share from the SPEF and its neighbours'
+timing windows from the timer. It does not model a glitch on a quiet net,
+the logical correlation of aggressors, or coupling to the slices' wires
+from the top's wires above them, since each level's SPEF holds its own
+metal only. The same model steers the slice's setup and hold repairs after
+the clock tree and at global route, the top's setup repairs there, and the
+top's routed repair of both. It is taken off before each stage writes its
+database, so that the timing views, the stage reports and sign-off stay
+uncoupled.
+
+The top's repairs see each slice through its timing view, which is
+uncoupled, so the coupling of the slices' own wires on a port path shows
+only in this flat check.
+
+Coupling screen
+---------------
+
+The layout tool has no noise report, and no sign-off check on this build
+machine analyses glitches, so ``scripts/coupling.py screen`` screens the
+nets where a glitch would be captured or act at once. A neighbour that
+switches with an edge of time t_r drives a current of C_c VDD / t_r into
+the victim through their coupling capacitance C_c, and the victim's driver
+holds it through its resistance R. With C the victim's total capacitance,
+the peak of the glitch is
+
+  V / VDD = (R C_c / t_r) (1 - exp(-t_r / (R C))),
+
+which is at most the smaller of the coupled share C_c / C and R C_c / t_r.
+The screen takes a quarter of VDD as the most that a receiving gate may see,
+half of the half-supply switching point of the kit's cells. A net can then
+fail only if its coupled share exceeds 0.25 and the run beside its worst
+neighbour is longer than
+
+  L_max = 0.25 t_r / (R c),
+
+where c is the coupling per um of run on the next track of that layer. The
+screen fails a net when both hold. Its figures:
+
+* t_r is 4 ps, and the screen fails if the FF timing reports of either
+  level hold a faster edge, so that no neighbour is taken slower than one
+  the timer saw.
+* R is the steepest slope of the driver's delay tables over load, at SS;
+  a port is driven by the SDC's driving cell, ``BUFx4_ASAP7_75t_R``.
+* c is the median, over the pairs of nets that share one layer only and
+  run 1 um or more side by side, of their coupling capacitance in the SPEF
+  over their run, with both levels' pairs pooled, since they share the
+  stack and the extraction rules. On release 1.0's layouts it was 93 to
+  109 aF/um from M2 to M7 (run r12).
+* A run is the length that two nets' wires overlap on neighbouring tracks
+  of one layer, from the routed DEF.
+
+The screen is pessimistic. It takes every neighbour as switching at the
+fastest edge of the layout, at any time, where most of them switch once a
+cycle just after the clock and far slower on long wires; it counts the
+share of all neighbours against the run of the worst one; and it does not
+follow a glitch through the gate that receives it. Every register of both
+levels, the resets' included, is clocked, and the clock gates' latches are
+closed while the clock is high, so a glitch right after the clock edge
+settles before it is sampled; the screen does not use that either. A net
+that fails the screen is therefore not shown to fail; a net that passes
+it is safe from a single neighbour.
+
 Inputs before the top is final
 ------------------------------
 
@@ -281,6 +385,23 @@ writes a faulty copy of a build product under ``build/checks/cases/``.
      - ``scale_spef.py``: the slice's capacitances and resistances ten
        times over
      - negative setup slack
+   * - Coupled timing
+     - ``coupled_timing/unknown_pin.rst``: a bus plan that names
+       ``xbi_data``, a pin the slice lacks
+     - the slice pins that join no bus are named
+   * - Coupled timing
+     - ``flat_timing/scale_spef.py --factor 3``: the slice's capacitances
+       and resistances three times over
+     - negative coupled setup slack
+   * - Coupling screen
+     - ``coupling/scan_en_long_run``: the top's ``scan_en`` net 14 um beside
+       another on the next track, at a share of 0.56
+     - the one net named
+   * - Coupling screen
+     - ``coupling/diagonal_wire``, ``unknown_master``, ``slice_without_gate``:
+       a wire that cannot be read, a driver with no Liberty cell, a slice
+       with no clock gate
+     - fails without judging a net
    * - Pin order
      - ``swap_bits.py``: ``ing2_beat[5]`` and ``ing2_beat[6]`` on each
        other's location in a copy of the top's DEF
@@ -296,6 +417,12 @@ writes a faulty copy of a build product under ``build/checks/cases/``.
 ``slice_within.json`` and ``top_within.json`` are reports of the same form
 within the limit, on which the IR check must pass. Their figures are made
 up for the test.
+
+The coupling screen's cases are small layouts of their own, run by ``make
+test-coupling-screen`` and in CI rather than by ``make test-checks``. In
+``coupling/scan_en_short_run``, on which the screen must pass, the same
+``scan_en`` net keeps a share of 0.31, but its neighbour is two tracks away
+except for its last 4 um, which is under the length limit.
 
 Not covered
 -----------

@@ -15,6 +15,7 @@ CHECK_SLICE_NETLIST ?= $(CHECK_SLICE)/mre_slice.v
 CHECK_SLICE_DEF ?= $(CHECK_SLICE)/mre_slice.def
 CHECK_SLICE_SPEF ?= $(CHECK_SLICE)/mre_slice.spef
 CHECK_SLICE_LEF ?= build/mre_slice/views/mre_slice.lef
+CHECK_SLICE_LIB ?= build/mre_slice/views/mre_slice_SS.lib
 CHECK_TOP_NETLIST ?= $(CHECK_TOP)/mre_top.v
 CHECK_TOP_DEF ?= $(CHECK_TOP)/mre_top.def
 CHECK_TOP_SPEF ?= $(CHECK_TOP)/mre_top.spef
@@ -29,6 +30,7 @@ CHECK_SIM_MODELS = $(abspath $(CHECK_CELL_MODELS) tb/cells/ICGx1_ASAP7_75t_R.sv 
 
 .PHONY: checks check-scan check-scan-slice check-scan-top check-reset-x check-reset-x-slice check-reset-x-top \
         check-cell-mix check-ir check-bus-plan check-latency check-flat-timing check-flat-timing-slice check-coupled-timing \
+        check-coupling-screen test-coupling-screen coupled-metrics \
         check-placed-top check-pin-order pin-order test-checks ir-copies
 
 # Fail with a check's own prefix when an input is missing
@@ -226,6 +228,29 @@ check-coupled-timing:
 	  --children $(CHECK_SLICES) --mode func constraints/mre_top_func.sdc --mode shift constraints/mre_top_shift.sdc \
 	  --plan $(COUPLED_PLAN) --ss-libs "$(call corner_libs,SS)" --ff-libs "$(call corner_libs,FF)" \
 	  --timer "$(COUPLED_TIMER)" --model $(COUPLED_MODEL) --cpus $(CHECK_CPUS) --out $(COUPLED_WORK)
+
+# Coupled share and longest parallel run of the nets that lose most in the
+# coupled timing above
+coupled-metrics:
+	$(call require,coupled_metrics,$(COUPLED_WORK)/loser_nets.txt)
+	@$(CHECK_PIN) $(PYTHON) scripts/coupling.py metrics --nets $(COUPLED_WORK)/loser_nets.txt \
+	  --top-def $(CHECK_TOP_DEF) --top-spef $(CHECK_TOP_SPEF) --slice-def $(CHECK_SLICE_DEF) \
+	  --slice-spef $(CHECK_SLICE_SPEF) --slice-liberty $(CHECK_SLICE_LIB) --out $(COUPLED_WORK)/loser_metrics.csv
+
+# Glitch screen of the static and quasi-static nets of both levels, and its
+# own cases. It stays out of make checks while it fails (see the README).
+COUPLING_WORK ?= $(CHECKS)/coupling
+
+check-coupling-screen:
+	@echo "== coupling screen, reset, scan, clock-gate, CSR and group-table nets"
+	@mkdir -p $(COUPLING_WORK)
+	@$(CHECK_PIN) $(PYTHON) scripts/coupling.py screen --top-def $(CHECK_TOP_DEF) --top-spef $(CHECK_TOP_SPEF) \
+	  --slice-def $(CHECK_SLICE_DEF) --slice-spef $(CHECK_SLICE_SPEF) --slice-liberty $(CHECK_SLICE_LIB) \
+	  --timing $(CHECK_TOP)/timing_func_ff.rpt $(CHECK_TOP)/timing_shift_ff.rpt $(CHECK_SLICE)/timing_func_ff.rpt \
+	  $(CHECK_SLICE)/timing_shift_ff.rpt --csv $(COUPLING_WORK)/victims.csv
+
+test-coupling-screen:
+	@$(PYTHON) scripts/coupling.py selftest tests/cases/coupling
 
 # The same script on the slice alone, which must give the slice's own figures
 FLAT_SLICE_WORK ?= $(CHECKS)/flat_timing_slice

@@ -232,6 +232,39 @@ def main():
     with open(os.path.join(args.out, "results.json"), "w") as out:
         json.dump([{"mode": mode, "check": label, "class": name, **found}
                    for (mode, label, name), found in sorted(results.items())], out, indent=1)
+    # Table of every class, with the nets that lose most along its worst paths
+    with open(os.path.join(args.out, "results.csv"), "w") as out:
+        out.write("mode,check,class,quiet_ps,coupled_ps,change_ps,worst_coupled_end,nets_losing_most_ps\n")
+        for (mode, label, name), found in sorted(results.items()):
+            nets = " ".join(f"{net}:{loss}" for net, loss, _ in found["losers"])
+            out.write(f"{mode},{label},{name},{found['quiet']:.1f},{found['coupled']:.1f},"
+                      f"{found['coupled'] - found['quiet']:.1f},{found['end']},{nets}\n")
+    # Top nets that lose most, for the picture: buses, the spine and the ports
+    groups = {"bus": 0, "spine": 1, "port": 2}
+    marked = {}
+    for (mode, label, name), found in results.items():
+        group = groups.get(name.split("_")[0])
+        for net, loss, _ in found["losers"]:
+            if group is not None and not re.match(r"u_slice\d+/", net) and loss > marked.get(net, (0, 0))[1]:
+                marked[net] = (group, loss)
+    with open(os.path.join(args.out, "picture_nets.txt"), "w") as out:
+        for net, (group, loss) in sorted(marked.items(), key=lambda item: -item[1][1]):
+            out.write(f"{group} {net} {loss:.1f}\n")
+    # Every net that loses most in some class, for their coupled share and runs
+    with open(os.path.join(args.out, "loser_nets.txt"), "w") as out:
+        for net in sorted({net for found in results.values() for net, _, _ in found["losers"]}):
+            out.write(f"{net}\n")
+
+    # Worst coupled path of every class in short: its stages and their delays
+    with open(os.path.join(args.out, "worst_paths.txt"), "w") as out:
+        for (mode, label, name), found in sorted(results.items()):
+            out.write(f"{mode} {label} {name}: {found['start']} -> {found['end']}, quiet {found['quiet']:.1f} ps,"
+                      f" coupled {found['coupled']:.1f} ps\n")
+            previous = None
+            for pin, arrival in found["path"]:
+                step = 0.0 if previous is None else arrival - previous
+                out.write(f"    {pin:<60} {arrival:>8.1f} {step:>+7.1f}\n")
+                previous = arrival
     print(f"coupled_timing: {'mode':<6} {'check':<9} {'class':<22} {'quiet ps':>9} {'coupled ps':>11} {'change':>8}")
     failures = []
     for (mode, label, name), found in sorted(results.items()):

@@ -43,6 +43,7 @@ step model python3 -m pytest -q tests/test_model.py
 # Own checks, each seen to fail on its bad inputs
 step check-floorplan-cases make test-check-floorplan
 step check-layout-cases make test-check-layout
+step coupling-screen-cases make test-coupling-screen
 
 # Specification, bench and mutants at both levels
 step signoff-top-function signoff_step build/ci/signoff_top_function \
