@@ -20,8 +20,9 @@ SLICE_FLOORPLAN_SCRIPTS = $(addprefix flow/mre_slice/,config.mk floorplan.tcl pi
 SLICE_PLACE_SCRIPTS = flow/mre_slice/config.mk flow/mre_slice/stitch.tcl flow/mre_slice/place_post.tcl flow/common/scan_stitch.tcl tools/tools.mk \
                       flow/common/timing_report.tcl flow/common/check_layout.tcl scripts/check_floorplan.py
 SLICE_CTS_SCRIPTS = $(addprefix flow/mre_slice/,cts.mk cts_pre.tcl cts_post.tcl) constraints/mre_slice_flow.sdc \
+                    flow/common/coupled_repair.tcl $(LAYOUT_CROSSTALK_MODEL_TCL) \
                     $(addprefix flow/common/,macro_clock_detach.tcl macro_clock_attach.tcl macro_clock_report.tcl)
-SLICE_ROUTE_SCRIPTS = flow/mre_slice/route.mk
+SLICE_ROUTE_SCRIPTS = flow/mre_slice/route.mk flow/mre_slice/grt_pre.tcl flow/mre_slice/spacing.tcl flow/common/spacing.tcl flow/common/coupled_repair.tcl $(LAYOUT_CROSSTALK_MODEL_TCL)
 SLICE_STAGE_SCRIPTS = flow/common/stage_timing.tcl flow/common/check_layout.tcl flow/common/count_cells.py
 
 # Flow cells barred from repair: the platform's list, scan flops, flops

@@ -12,11 +12,13 @@ detailed_placement
 estimate_parasitics -placement
 source $::env(COMMON_FLOW)/macro_clock_report.tcl
 
-# Free scan_en, then repair setup and hold at both corners. Each fakeram
-# input needs 50 ps of hold, which takes more buffers than the default cap.
+# Free scan_en, then repair setup and hold at both corners with coupling
+# counted. Each fakeram input needs 50 ps of hold, which takes more buffers
+# than the default cap.
 read_sdc $::env(SLICE_FLOW_SDC)
 estimate_parasitics -placement
-repair_timing_helper -max_buffer_percent 50
+source $::env(COMMON_FLOW)/coupled_repair.tcl
+coupled_repair repair_timing_helper -max_buffer_percent 50
 
 # Legalize with a site of space on each side of every cell, to thin out the
 # crowded pocket below the payload column, where the ingress write data turn

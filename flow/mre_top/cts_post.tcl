@@ -28,13 +28,18 @@ foreach pin [lsort -dictionary [lmap object [get_pins u_slice*/clk] { get_full_n
 }
 source $::env(TOP_FLOW_DIR)/clock_report.tcl
 
-# Free scan_en, then repair setup and hold at both corners
+# Free scan_en, then repair setup and hold at both corners. Setup is
+# repaired with coupling counted; hold is not, because routing moves the
+# clock estimates that it would pad for, and the routed repair counts
+# coupling for both.
 read_sdc $::env(TOP_FLOW_SDC_FILE)
 estimate_parasitics -placement
 if {[info exists ::env(LAYOUT_HOLD_REPAIR_TCL)]} {
   source $::env(LAYOUT_HOLD_REPAIR_TCL)
 }
-repair_timing_helper
+source $::env(COMMON_FLOW)/coupled_repair.tcl
+coupled_repair repair_timing_helper -setup
+repair_timing_helper -hold
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -18,9 +18,37 @@ remove_fillers
 # once routed than the tree's estimate put them, so hold into the slices
 # is met only here.
 define_process_corner -ext_model_index 0 X
-source $::env(LAYOUT_ROUTED_REPAIR_TCL)
+source $::env(COMMON_FLOW)/coupled_repair.tcl
+coupled_repair source $::env(LAYOUT_ROUTED_REPAIR_TCL)
+
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+
+# Pad the ends that the repair leaves short of hold with two buffers each,
+# where their setup slack is ample. In run r12 the repair left the scan
+# input of u_csr_apb.command_addr_q[4], right behind its port buffer, 0.7 ps
+# short in every round, with or without coupling.
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set short {}
+foreach end [find_timing_paths -path_delay min -group_path_count 50 -slack_max 0] {
+  set pin [$end pin]
+  if {[get_property $pin slack_max] > 200} { lappend short [get_full_name $pin] }
+}
+if {[llength $short]} {
+  global_route -start_incremental
+  foreach pin $short {
+    foreach copy {1 2} {
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_pins $pin] -buffer_name hold_pad -net_name hold_pad
+    }
+    puts "eco: $pin padded with two buffers"
+  }
+  detailed_placement
+  global_route -end_incremental
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 64 -verbose 1
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+}
 
 # Fill again and save as the routed stage
 filler_placement $::env(FILL_CELLS)

@@ -8,8 +8,10 @@ export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 # extraction and sign-off's disagree on hold by up to 5.7 ps at the ends
 # that come within 15 ps of a miss (run r10, FF: sign-off's SPEF read 5.7 ps
 # worse to 5.1 ps better), so the margin is the 5 ps kept since the tree
-# plus 6 ps for that spread.
-export ECO_HOLD_MARGIN = 11
+# plus 6 ps for that spread, plus 5 ps for coupling inside the slices on the
+# ingress port paths, which the top's repair does not see through the
+# slices' uncoupled views (run r12: 14 ps lost there, 11 ps left 0.0 ps).
+export ECO_HOLD_MARGIN = 16
 
 # Setup repair alone at global route
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/grt_pre.tcl

@@ -7,8 +7,11 @@ TOP_LOGS = $(TOP)/orfs/logs/asap7/mre_top/base
 TOP_SCRIPTS = $(addprefix flow/mre_top/,config.mk floorplan.tcl pins.tcl tapcell.tcl pdn.tcl stitch.tcl resize.tcl repair.tcl) \
               flow/common/scan_swap.tcl tools/tools.mk $(LAYOUT_BUS_ROUTING_TCL)
 TOP_CTS_SCRIPTS = $(addprefix flow/mre_top/,cts.mk cts_pre.tcl cts_post.tcl clock_report.tcl) constraints/mre_top_flow.sdc \
-                  $(LAYOUT_CTS_SETTINGS_TCL) $(LAYOUT_HOLD_REPAIR_TCL)
-TOP_ROUTE_SCRIPTS = flow/mre_top/route.mk flow/mre_top/final_pre.tcl flow/mre_top/grt_pre.tcl
+                  $(LAYOUT_CTS_SETTINGS_TCL) $(LAYOUT_HOLD_REPAIR_TCL) flow/common/coupled_repair.tcl \
+                  $(LAYOUT_CROSSTALK_MODEL_TCL)
+TOP_ROUTE_SCRIPTS = flow/mre_top/route.mk flow/mre_top/final_pre.tcl flow/mre_top/grt_pre.tcl flow/common/coupled_repair.tcl \
+                    flow/mre_top/spacing.tcl flow/common/spacing.tcl \
+                    $(LAYOUT_CROSSTALK_MODEL_TCL)
 TOP_STAGE_SCRIPTS = flow/mre_top/stage_report.tcl flow/mre_top/clock_report.tcl flow/common/stage_timing.tcl \
                     flow/common/check_layout.tcl
 TOP_SDC = constraints/mre_top_func.sdc constraints/mre_top_shift.sdc
@@ -252,7 +255,8 @@ $(TOP)/route/mre_top.def: $(TOP)/grt/mre_top.def
 # Hold repair on the routed database, which restarts from the routed stage
 eco-top: $(TOP)/eco/mre_top.def
 
-$(TOP)/eco/mre_top.def: $(TOP)/route/mre_top.def flow/mre_top/eco.tcl $(LAYOUT_ROUTED_REPAIR_TCL)
+$(TOP)/eco/mre_top.def: $(TOP)/route/mre_top.def flow/mre_top/eco.tcl $(LAYOUT_ROUTED_REPAIR_TCL) \
+                        flow/common/coupled_repair.tcl $(LAYOUT_CROSSTALK_MODEL_TCL)
 	@echo "== eco mre_top"
 	@mkdir -p $(@D)
 	@$(TOP_ORFS_ROUTED) run RUN_SCRIPT=$(TOP_FLOW)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco ECO_INPUT=$(CURDIR)/$(TOP)/route/mre_top.odb \
@@ -292,6 +296,16 @@ $(TOP)/pictures/mre_top.png: $(TOP)/final/mre_top.def flow/mre_top/picture.tcl
 	PICTURE_LEFS="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(TOP_SLICE)/mre_slice.lef" \
 	$(TOP_PIN) $(OPENROAD) -no_init -exit flow/mre_top/picture.tcl > $(@D)/picture.log 2>&1 || (tail -20 $(@D)/picture.log; exit 1)
 	@grep '^picture:' $(@D)/picture.log
+
+# Picture of the routed top with the nets that lose most to coupling, as
+# the coupled timing check lists them: bus nets red, the spine's blue, port
+# paths green
+.PHONY: picture-coupled-top
+picture-coupled-top: $(TOP)/final/mre_top.def flow/mre_top/coupled_picture.py
+	$(call require,coupled_picture,$(COUPLED_WORK)/picture_nets.txt)
+	@mkdir -p $(TOP)/pictures
+	PICTURE_DEF=$< PICTURE_PNG=$(TOP)/pictures/mre_top_coupled.png PICTURE_NETS=$(COUPLED_WORK)/picture_nets.txt \
+	PICTURE_WIDTH=500 PICTURE_LEFS="$(TOP_SLICE)/mre_slice.lef" $(TOP_PIN) $(PYTHON) flow/mre_top/coupled_picture.py
 
 # Worst hold path and hold slack spread of each slice bus and port path on
 # the final top, in both modes at FF and SS

@@ -1,0 +1,13 @@
+# Slice repair at global route
+
+# Space the static runs, and repair against coupled timing as after the
+# tree; nets that the repair adds to a spaced run take the rule too
+source $::env(COMMON_FLOW)/coupled_repair.tcl
+source $::env(SLICE_FLOW_DIR)/spacing.tcl
+if {[info procs ::orfs_repair_timing_helper] eq ""} {
+  rename ::repair_timing_helper ::orfs_repair_timing_helper
+  proc ::repair_timing_helper {args} {
+    coupled_repair ::orfs_repair_timing_helper {*}$args
+    source $::env(SLICE_FLOW_DIR)/spacing.tcl
+  }
+}
