@@ -255,15 +255,19 @@ edges) and its layout parts are left out, because they have no basis in
 the wires. With the fitted terms in, release 1.0's worst coupled setup
 read 76 ps worse.
 
-The model reads each net's coupled share from the SPEF and its neighbours'
-timing windows from the timer. It does not model a glitch on a quiet net,
-the logical correlation of aggressors, or coupling to the slices' wires
-from the top's wires above them, since each level's SPEF holds its own
-metal only. The same model steers the slice's setup and hold repairs after
-the clock tree and at global route, the top's setup repairs there, and the
-top's routed repair of both. It is taken off before each stage writes its
-database, so that the timing views, the stage reports and sign-off stay
-uncoupled.
+The model puts each net's late edges off by the share of wire in its load
+and by the timing windows of the nets around it, and brings early edges
+forward by that share, the input's slew and the gate. It does not read the
+coupling capacitances of the SPEF: with every one of them in both SPEFs
+turned into a ground capacitance on its own node, every figure of the
+check stayed the same to 0.1 ps (run r12). It therefore gives no credit for
+spacing or shielding, and a long net loses time even where the extraction
+found no neighbour beside it. It does not model a glitch on a quiet net or
+the logical correlation of aggressors. The same model steers the slice's
+setup and hold repairs after the clock tree and at global route, the top's
+setup repairs there, and the top's routed repair of both. It is taken off
+before each stage writes its database, so that the timing views, the stage
+reports and sign-off stay uncoupled.
 
 The top's repairs see each slice through its timing view, which is
 uncoupled, so the coupling of the slices' own wires on a port path shows

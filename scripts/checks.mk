@@ -30,7 +30,7 @@ CHECK_SIM_MODELS = $(abspath $(CHECK_CELL_MODELS) tb/cells/ICGx1_ASAP7_75t_R.sv 
 
 .PHONY: checks check-scan check-scan-slice check-scan-top check-reset-x check-reset-x-slice check-reset-x-top \
         check-cell-mix check-ir check-bus-plan check-latency check-flat-timing check-flat-timing-slice check-coupled-timing \
-        check-coupling-screen test-coupling-screen coupled-metrics \
+        check-coupling-screen test-coupling-screen coupled-metrics coupled-grounded \
         check-placed-top check-pin-order pin-order test-checks ir-copies
 
 # Fail with a check's own prefix when an input is missing
@@ -236,6 +236,25 @@ coupled-metrics:
 	@$(CHECK_PIN) $(PYTHON) scripts/coupling.py metrics --nets $(COUPLED_WORK)/loser_nets.txt \
 	  --top-def $(CHECK_TOP_DEF) --top-spef $(CHECK_TOP_SPEF) --slice-def $(CHECK_SLICE_DEF) \
 	  --slice-spef $(CHECK_SLICE_SPEF) --slice-liberty $(CHECK_SLICE_LIB) --out $(COUPLED_WORK)/loser_metrics.csv
+
+# The coupled timing again on copies of both SPEFs with every coupling
+# capacitance grounded, to show whether the model reads them; the two
+# tables are compared class by class
+GROUNDED_WORK ?= $(COUPLED_WORK)_grounded
+
+coupled-grounded:
+	$(call require,coupled_grounded,$(COUPLED_WORK)/results.csv)
+	@mkdir -p $(GROUNDED_WORK)
+	@$(PYTHON) scripts/ground_coupling.py $(CHECK_TOP_SPEF) $(GROUNDED_WORK)/mre_top.spef
+	@$(PYTHON) scripts/ground_coupling.py $(CHECK_SLICE_SPEF) $(GROUNDED_WORK)/mre_slice.spef
+	-@$(MAKE) --no-print-directory check-coupled-timing CHECK_TOP_SPEF=$(GROUNDED_WORK)/mre_top.spef \
+	  CHECK_SLICE_SPEF=$(GROUNDED_WORK)/mre_slice.spef COUPLED_WORK=$(GROUNDED_WORK) > $(GROUNDED_WORK)/check.log 2>&1
+	@$(PYTHON) -c 'import csv, sys; \
+	  rows = [{(r["mode"], r["check"], r["class"]): (r["quiet_ps"], r["coupled_ps"]) for r in csv.DictReader(open(p))} for p in sys.argv[1:]]; \
+	  changed = [key for key in rows[0] if rows[0][key] != rows[1].get(key)]; \
+	  print(f"coupled_grounded: {len(rows[0])} figures compared, {len(changed)} changed"); \
+	  [print("coupled_grounded:", *key, rows[0][key], rows[1].get(key)) for key in changed]' \
+	  $(COUPLED_WORK)/results.csv $(GROUNDED_WORK)/results.csv
 
 # Glitch screen of the static and quasi-static nets of both levels, and its
 # own cases. It stays out of make checks while it fails (see the README).

@@ -11,6 +11,7 @@ share and longest parallel run.
 
 import argparse
 import csv
+import json
 import os
 import sys
 
@@ -72,6 +73,7 @@ def main():
     parser.add_argument("results", help="results.csv of a coupled timing run")
     parser.add_argument("--metrics", help="loser_metrics.csv of the same layout")
     parser.add_argument("--run", required=True, help="name of the run, for the generated-file note")
+    parser.add_argument("--paths", help="results.json of the same run, for the worst coupled path of each class")
     parser.add_argument("--losers", type=int, default=3, help="nets to list for each class and check")
     args = parser.parse_args()
     results = read_results(args.results)
@@ -116,6 +118,27 @@ def main():
     print("loses 5 ps or more):")
     print()
     print(table(["Class", "Check", "Change ps", "Nets that lose most"], rows, [16, 12, 8, 64]))
+
+    # Worst coupled path of each class, at the check where it comes closest
+    if args.paths:
+        if not os.path.isfile(args.paths):
+            fail(f"{args.paths} does not exist")
+        found = {}
+        for entry in json.load(open(args.paths)):
+            key = entry["class"]
+            if key not in found or entry["coupled"] < found[key]["coupled"]:
+                found[key] = entry
+        rows = []
+        for name in classes:
+            entry = found[name]
+            stages = sum(1 for pin, _ in entry["path"][1:] if pin.endswith(("/Y", "/QN", "/Q")))
+            rows.append([f"``{name}``", f"{entry['mode']} {entry['check'].replace('_', ' ').replace('ss', 'SS').replace('ff', 'FF')}",
+                         f"``{entry['start']}`` to ``{entry['end']}``", str(stages),
+                         f"{entry['quiet']:.1f} / {entry['coupled']:.1f}"])
+        print()
+        print("Worst coupled path of each class, at the check where its coupled slack is lowest:")
+        print()
+        print(table(["Class", "Check", "Path", "Stages", "Slack ps"], rows, [16, 12, 56, 6, 12]))
     return 0
 
 

@@ -116,7 +116,7 @@ def read_checks(path):
 
 def data_stages(check):
     """Arrival at each pin of a path's data part, in ps"""
-    return [(point["pin"], point.get("net", ""), point["arrival"] * 1e12) for point in check["source_path"]]
+    return [(point["pin"], point.get("net") or point["pin"], point["arrival"] * 1e12) for point in check["source_path"]]
 
 
 def stage_losses(coupled, quiet, side):
