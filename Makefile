@@ -329,3 +329,4 @@ ci:
 # The project's own checks of the layout and netlists
 -include scripts/checks.mk
 -include scripts/handoff.mk
+-include tools/mutant_equiv.mk
