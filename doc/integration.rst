@@ -4,7 +4,8 @@ Integration notes
 The engine is delivered as one hard block, ``mre_top``, with its eight
 ``mre_slice`` partitions inside its GDS. This page tells you what to connect
 around it, which views to use and how each was made and checked. Figures
-name the run that made them. Run r11 is release 1.0 (runs/README.rst).
+name the run that made them. Run r11 is release 1.0, and run r12 made the
+layouts and the crosstalk figures of release 1.1 (the table of runs).
 
 Making the views
 ----------------
@@ -135,7 +136,7 @@ sign-off takes it. For ``mre_top`` these are the spine's own flops (2,386 on
 flops, from its own clock pin, and its port budgets are those of
 signoff/mre_slice.toml (the hand-off's budget table). The arrivals below
 count from the block's clock pin, from the final databases and their
-parasitics of run r11.
+parasitics of run r12.
 
 .. list-table::
    :header-rows: 1
@@ -147,24 +148,24 @@ parasitics of run r11.
      - FF (ps)
    * - ``mre_top``
      - ``clk``
-     - 658.1
-     - 472.5
-     - 367.3
+     - 642.7
+     - 456.6
+     - 350.5
    * - ``mre_top``
      - ``pclk``
-     - 153.8
-     - 109.0
-     - 83.7
+     - 155.3
+     - 112.7
+     - 88.7
    * - ``mre_slice``
      - ``clk``
-     - 283.7
-     - 199.5
-     - 152.7
+     - 281.8
+     - 198.0
+     - 151.5
 
 The chip's clock must therefore reach the block's ``clk`` pin that much
 before the port logic's own register clock, or the difference must be taken
-out of the budgets. The slices' registers are clocked 8 to 22 ps after the
-spine's at SS (run r11), and inside the block that is closed by flat timing.
+out of the budgets. The slices' registers are clocked 19 to 25 ps after the
+spine's at SS (run r12), and inside the block that is closed by flat timing.
 
 Resets
 ------
@@ -206,7 +207,7 @@ inverted.
      - 69
 
 The lengths were read from the final netlists by the scan-shift check of
-run r11.
+run r11, and run r12 traced the same 19 chains.
 
 Power
 -----
@@ -226,29 +227,87 @@ rail is shared as 0.75% within a slice and 2.25% at the top.
      - Static IR drop, VDD / VSS
      - Limit
    * - ``mre_slice``, each copy
-     - 18.8 mW
-     - 0.56% / 0.51% as ``u_slice0``, 0.64% / 0.56% at the worst copies
+     - 18.9 mW
+     - 0.57% / 0.51% as ``u_slice0``, 0.64% / 0.58% at the worst copies
        (``u_slice1``, ``u_slice5``)
      - 0.75%
    * - ``mre_top`` with its slices
-     - 160.2 mW
-     - 1.73% / 1.72%
+     - 161.3 mW
+     - 1.72% / 1.73%
      - 2.25%
    * - Both levels added, the worst copy
      -
-     - 2.36% / 2.28%
+     - 2.36% / 2.32%
      - 3%
 
-The figures are from run r11 and are estimates, because the SRAMs' power is
+The figures are from run r12 and are estimates, because the SRAMs' power is
 the specification's estimate. The drop at the top is fed only at the bumps,
 and each slice copy is fed where the top's via stacks land on it.
+
+Crosstalk
+---------
+
+Release 1.1 was timed flat across both levels, from both netlists and both
+SPEFs, with the layout tool's model of switching neighbours on (run r12).
+The model counts coupled routed wires alone, as Project checks (section
+Coupled timing) sets out. It is the layout tool's estimate: no sign-off
+crosstalk or noise analysis ran, and the model goes by each net's share of
+wire and by timing windows rather than by the extracted coupling
+capacitances.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check, both modes where not named
+     - Worst slack without coupling
+     - Worst slack with coupling
+     - Where
+   * - Setup at SS, functional, every class but the scan ports
+     - +177.2 ps
+     - +44.3 ps
+     - egress ports
+   * - Setup at SS, functional, scan ports
+     - +51.4 ps, +81.5 ps
+     - -48.2 ps, -17.1 ps
+     - ``scan_in`` into the slices, ``scan_out`` from them
+   * - Setup at SS, shift
+     - +3,950 ps
+     - +3,858 ps
+     - ``scan_in`` into the slices
+   * - Hold at SS
+     - +32.9 ps
+     - +30.4 ps
+     - inside the slices
+   * - Hold at FF
+     - +22.0 ps
+     - +4.8 ps
+     - ingress ports into the slices
+
+The functional-mode setup of the scan ports is the one miss. Those paths
+end at the slices' SI pins, which the scan flops ignore while ``scan_en``
+is low, and at ``scan_out``, which carries no function then. In shift mode,
+where they are used, they keep 3.8 ns. The figures without coupling are
+those of the flat check, which reads the slices' own wires, so they differ
+from sign-off's figures through the slices' views.
+
+Both levels repair timing with the model on, and the static runs (resets,
+``scan_en``, ``test_mode``, clock-gate enables and the CSR lines into the
+slices) are routed at twice the spacing of their layers. The project's own
+glitch screen passed 1,621 of these 1,653 nets; the other 32 are the group
+table's write lines inside each slice, synchronous data that the RAM samples
+at the clock edge.
+
+Not analysed for crosstalk: coupling between the top's wires and the
+slices' wires under them, which neither level's SPEF holds; coupling to
+chip wires on M9 over the block; glitch propagation through gates and the
+timing windows of aggressors in the glitch screen.
 
 Not analysed
 ------------
 
-* Crosstalk. The layout tool's buffering against crosstalk is turned off,
-  and no noise or crosstalk-delay analysis ran. The timing of both levels
-  counts couplings as grounded capacitance.
+* Crosstalk by a sign-off tool. Section Crosstalk gives the layout tool's
+  estimate. Sign-off's timing of both levels counts couplings as grounded
+  capacitance.
 * Deck DRC beyond a sample. A sign-off run checks the deck on a sample of
   windows; runs r08 and r11 give how many.
 * SRAM timing. The three macros have a typical view alone, which is

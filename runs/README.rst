@@ -131,6 +131,20 @@ file.
      - none short of tracks
      - 0 router markers, 0 judged deck markers
      - 16,636 top, 16,062 slice
+   * - r12
+     - ``e2ac4ff``, layouts of ``7950926``
+     - both, crosstalk analysis of release 1.0 and release 1.1 from an empty
+       build folder
+     - GDS, whole sign-off of both levels with ``--release`` (PASS),
+       own checks (FAIL on the coupled timing alone), hand-off
+     - +62.9 (top), +78.2 (slice), +56.5 (flat); -48.2 (flat with
+       coupling, scan ports in functional mode)
+     - 0
+     - +11.0 (top, FF), +10.4 (slice, FF), +9.0 (flat, FF), +4.8
+       (flat with coupling, FF)
+     - none short of tracks
+     - 0 router markers, 0 judged deck markers
+     - 16,917 top, 17,025 slice
 
 The WNS, TNS and hold figures are estimates, because the SRAMs are timed
 from their typical-only view derated 10%, and the top's figures also rest on
