@@ -392,11 +392,12 @@ writes a faulty copy of a build product under ``build/checks/cases/``.
    * - Coupled timing
      - ``coupled_timing/unknown_pin.rst``: a bus plan that names
        ``xbi_data``, a pin the slice lacks
-     - the slice pins that join no bus are named
+     - the bus named as having no slice pin
    * - Coupled timing
      - ``flat_timing/scale_spef.py --factor 3``: the slice's capacitances
        and resistances three times over
-     - negative coupled setup slack
+     - negative coupled setup slack on the slices' own paths, where the
+       good layout has none
    * - Coupling screen
      - ``coupling/scan_en_long_run``: the top's ``scan_en`` net 14 um beside
        another on the next track, at a share of 0.56
