@@ -386,6 +386,12 @@ Own checks, ``make checks`` in the same run::
 
 CI from a fresh clone of ``e2ac4ff`` with an empty ``HOME`` said ``11
 passed, 0 failed`` in 10 minutes, the coupling screen's cases included.
+On the same build, at commit ``fc1570f``, whose fault cases of the coupled
+timing now require their own failure lines, ``make test-checks`` said ``31
+passed, 1 failed`` in 21 minutes: every check failed on each of its bad
+inputs, and every check passed on its good input but the coupled timing,
+which fails on the release layouts as above. The coupling screen's cases
+(``make test-coupling-screen``) passed in CI.
 
 What stays open
 ---------------

@@ -112,7 +112,9 @@ Open and not checked:
   and in shift mode they keep 3.8 ns. Each runs about 450 um through
   repeaters on the top and then through about 120 ps of hold buffers that
   the slice's shift-mode budget asks for, and the model puts off every long
-  net on the way. r12, section What stays open, gives the attempts.
+  net on the way. r12, section What stays open, gives the attempts. For
+  the same reason `make test-checks` misses the coupled timing's good
+  input (31 passed, 1 failed, r12).
 - 32 group-table write lines in the slice fail the glitch screen. They are
   driven straight from scan flops along the RAM's edge, where spacing them
   overflowed the global route; they are synchronous data, and their delay
