@@ -55,6 +55,16 @@ modes = ["func"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 
+# Scan ports in functional mode. scan_en is held low, so scan_in reaches only
+# the scan flops' SI pins, which the flops then ignore, and scan_out is not
+# observed; the ports carry data in scan shift alone, where the entry "*"
+# below binds. Here they need only be constrained.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.0]
+output_ns = [0.0, 0.0]
+
 # Every other port, and every port in scan shift: half the period outside
 [[timing.port]]
 name = ["*"]
