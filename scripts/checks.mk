@@ -31,7 +31,7 @@ CHECK_SIM_MODELS = $(abspath $(CHECK_CELL_MODELS) tb/cells/ICGx1_ASAP7_75t_R.sv 
 .PHONY: checks check-scan check-scan-slice check-scan-top check-reset-x check-reset-x-slice check-reset-x-top \
         check-cell-mix check-ir check-bus-plan check-latency check-flat-timing check-flat-timing-slice check-coupled-timing \
         check-coupling-screen test-coupling-screen coupled-metrics coupled-grounded \
-        check-placed-top check-pin-order pin-order test-checks ir-copies
+        check-placed-top check-pin-order pin-order test-checks ir-copies hold-cells test-hold-cells
 
 # Fail with a check's own prefix when an input is missing
 define require
@@ -48,7 +48,7 @@ endef
 
 checks:
 	$(call all_of,checks,check-scan check-reset-x check-cell-mix check-ir check-bus-plan check-latency check-flat-timing \
-	  check-coupled-timing check-pin-order check-liberty)
+	  check-coupled-timing check-coupling-screen proof-si check-pin-order check-liberty)
 
 # Cell models from Liberty, for both simulators
 $(CHECK_CELL_MODELS): scripts/cell_models.py scripts/netlist.py
@@ -301,3 +301,16 @@ check-pin-order:
 # Every check on its good input and on its bad inputs
 test-checks: $(CHECK_CELL_MODELS)
 	@$(PYTHON) scripts/test_checks.py --make "$(MAKE) --no-print-directory" --work $(CHECKS)/cases
+
+# Hold buffers and delay cells of both levels by class (SI hops, each input
+# bus, the rest), a census without a bar
+HOLD_CELLS_CSV ?= $(CHECKS)/hold_cells.csv
+
+hold-cells:
+	@echo "== hold cells, both levels"
+	$(call require,hold_cells,$(CHECK_SLICE_NETLIST) $(CHECK_TOP_NETLIST))
+	@mkdir -p $(CHECKS)
+	@$(PYTHON) scripts/hold_cells.py $(CHECK_SLICE_NETLIST) $(CHECK_TOP_NETLIST) --expect-some --csv $(HOLD_CELLS_CSV)
+
+test-hold-cells:
+	@PYTHON=$(PYTHON) tests/cases/hold_cells/run.sh
