@@ -13,3 +13,9 @@ unset_case_analysis [get_ports scan_en]
 set_input_delay {*}[at_mean_arrival clk] -max 588 [get_ports scan_en]
 set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports scan_en]
 set_false_path -from [get_ports scan_en] -to [get_clocks pclk]
+
+# Take the functional false path off the SI pins, so that repair sees the
+# shift paths' hold. Their setup is for shift mode's period alone.
+set scan_data [get_pins -hierarchical */SI]
+unset_path_exceptions -to $scan_data
+set_false_path -setup -to $scan_data

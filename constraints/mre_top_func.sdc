@@ -53,19 +53,36 @@ set_input_delay {*}$core -min 0 [get_ports {uc_hold[*]}]
 set_output_delay {*}$core -max 650 [get_ports uc_sof]
 set_output_delay {*}$core -min 0 [get_ports uc_sof]
 
-# Scan enable, test mode, and the slice and spine chains (0 to 17)
+# Scan enable and test mode
+set core_half_in [get_ports {scan_en test_mode}]
+set_input_delay {*}$core -max 588 $core_half_in
+set_input_delay {*}$core -min 0 $core_half_in
+set_output_delay {*}$core -max 588 [get_ports core_rst_n]
+set_output_delay {*}$core -min 0 [get_ports core_rst_n]
+
+# Scan chains (0 to 17 on clk). With scan_en at 0, scan_in reaches only SI
+# pins and scan_out is not observed, so they need only be constrained. 10 ps
+# keeps each budget at or above 0 from the mean clock arrival at every
+# corner, whose reference register lies a little off the mean.
 set chains_in {}
 set chains_out {}
 for {set chain 0} {$chain < 18} {incr chain} {
   lappend chains_in "scan_in\[$chain\]"
   lappend chains_out "scan_out\[$chain\]"
 }
-set core_half_in [get_ports [concat scan_en test_mode $chains_in]]
-set_input_delay {*}$core -max 588 $core_half_in
-set_input_delay {*}$core -min 0 $core_half_in
-set core_half_out [get_ports [concat core_rst_n $chains_out]]
-set_output_delay {*}$core -max 588 $core_half_out
-set_output_delay {*}$core -min 0 $core_half_out
+set_input_delay {*}$core -max 10 [get_ports $chains_in]
+set_input_delay {*}$core -min 0 [get_ports $chains_in]
+set_output_delay {*}$core -max 10 [get_ports $chains_out]
+set_output_delay {*}$core -min 0 [get_ports $chains_out]
+
+# The scan flops' Liberty keeps an unconditional SI setup and hold check
+# beside the ones under SE, so the case on scan_en does not remove it. With
+# scan_en at 0 every flop takes D and ignores SI, which the scan data
+# equivalence proof shows for the routed netlist, so the top's SI pins are
+# no endpoints here. Shift mode times every SI path, and the slices' views
+# keep the check at their scan_in pins.
+set scan_data [get_pins -hierarchical */SI]
+set_false_path -to $scan_data
 
 # APB
 set apb_in [get_ports {paddr[*] psel penable pwrite pwdata[*]}]
@@ -75,13 +92,13 @@ set apb_out [get_ports {prdata[*] pready pslverr}]
 set_output_delay {*}$apb -max 4000 $apb_out
 set_output_delay {*}$apb -min 0 $apb_out
 
-# The APB block's chain (18), which scan_en shifts too
-set apb_half_in [get_ports {scan_in[18]}]
-set_input_delay {*}$apb -max 5000 $apb_half_in
-set_input_delay {*}$apb -min 0 $apb_half_in
+# The APB block's chain (18), constrained like the others, and scan_en and
+# test_mode, which reach the pclk domain too
+set_input_delay {*}$apb -max 10 [get_ports {scan_in[18]}]
+set_input_delay {*}$apb -min 0 [get_ports {scan_in[18]}]
 set_input_delay {*}$apb -max 5000 -add_delay [get_ports {scan_en test_mode}]
 set_input_delay {*}$apb -min 0 -add_delay [get_ports {scan_en test_mode}]
-set_output_delay {*}$apb -max 5000 [get_ports {scan_out[18]}]
+set_output_delay {*}$apb -max 10 [get_ports {scan_out[18]}]
 set_output_delay {*}$apb -min 0 [get_ports {scan_out[18]}]
 
 # rst_n is asynchronous and enters a two-stage synchronizer. Bound it to

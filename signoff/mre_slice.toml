@@ -17,7 +17,9 @@ sdc = ["constraints/mre_slice_shift.sdc"]
 
 # Port budgets of the slice in functional mode, from the bus plan: the
 # top's budget plus the strip buffer on the outer edge, and the slice's
-# share of 300 ps of a spine station's cycle on the inner edge
+# share of 300 ps of a spine station's cycle on the inner edge. An inner
+# input's hold budget follows the top's earliest arrival at it, at most
+# 40 ps.
 [[timing.port]]
 name = ["ing_beat*", "ing_gid*", "ing_valid", "ing_credit"]
 modes = ["func"]
@@ -33,8 +35,25 @@ output_ns = [0.0, 0.640]
 [[timing.port]]
 name = ["arb_req*", "arb_gnt*", "arb_credit", "xbi_beat*", "xbo_beat*", "xbo_valid", "slot_start", "csr_*", "rst_n"]
 modes = ["func"]
-input_ns = [0.0, 0.841]
+input_ns = [0.040, 0.841]
 output_ns = [0.0, 0.841]
+
+# The inner edge's inputs in scan shift: half the period, with the same
+# hold budgets as in functional mode, which follow the top's earliest
+# arrival at each pin (at most 40 ps)
+[[timing.port]]
+name = ["arb_gnt*", "xbo_beat*", "xbo_valid", "slot_start", "csr_valid", "csr_write", "csr_sel*", "csr_addr*", "csr_wdata*", "rst_n"]
+modes = ["shift"]
+input_ns = [0.040, 5.0]
+
+# Scan data ports in functional mode: with scan_en at 0, scan_in reaches
+# only SI pins that the flops ignore and scan_out is not observed, so they
+# need only be constrained, as at the top
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.0]
+output_ns = [0.0, 0.0]
 
 # Every other port, and every port in scan shift: half the period outside.
 # Drivers and loads are the top's port figures.
