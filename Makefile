@@ -19,10 +19,10 @@ SLICE_FLOORPLAN_SCRIPTS = $(addprefix flow/mre_slice/,config.mk floorplan.tcl pi
                           flow/common/scan_swap.tcl flow/common/check_layout.tcl
 SLICE_PLACE_SCRIPTS = flow/mre_slice/config.mk flow/mre_slice/stitch.tcl flow/mre_slice/place_post.tcl flow/common/scan_stitch.tcl tools/tools.mk \
                       flow/common/timing_report.tcl flow/common/check_layout.tcl scripts/check_floorplan.py
-SLICE_CTS_SCRIPTS = $(addprefix flow/mre_slice/,cts.mk cts_pre.tcl cts_post.tcl) constraints/mre_slice_flow.sdc \
+SLICE_CTS_SCRIPTS = $(addprefix flow/mre_slice/,cts.mk cts_pre.tcl cts_post.tcl ram_drivers.tcl) constraints/mre_slice_flow.sdc flow/common/scan_restitch.tcl \
                     flow/common/coupled_repair.tcl $(LAYOUT_CROSSTALK_MODEL_TCL) \
                     $(addprefix flow/common/,macro_clock_detach.tcl macro_clock_attach.tcl macro_clock_report.tcl)
-SLICE_ROUTE_SCRIPTS = flow/mre_slice/route.mk flow/mre_slice/grt_pre.tcl flow/mre_slice/spacing.tcl flow/common/spacing.tcl flow/common/coupled_repair.tcl $(LAYOUT_CROSSTALK_MODEL_TCL)
+SLICE_ROUTE_SCRIPTS = flow/mre_slice/route.mk flow/mre_slice/grt_pre.tcl flow/mre_slice/ram_drivers.tcl flow/mre_slice/spacing.tcl flow/common/spacing.tcl flow/common/coupled_repair.tcl $(LAYOUT_CROSSTALK_MODEL_TCL)
 SLICE_STAGE_SCRIPTS = flow/common/stage_timing.tcl flow/common/check_layout.tcl flow/common/count_cells.py
 
 # Flow cells barred from repair: the platform's list, scan flops, flops
@@ -191,14 +191,16 @@ $(SLICE)/final/mre_slice.def: $(SLICE)/route/mre_slice.def
 
 # Abstract and one timing view per corner, each written in a session with
 # that corner alone, from the functional constraints without the driving
-# cells: write_timing_model would count the clock port's driver into every arc
+# cells: write_timing_model would count the clock port's driver into every
+# arc. The false path to the SI pins is left out too, so that the views keep
+# the scan_in check, which the top's shift mode needs.
 SLICE_VIEWS = $(SLICE)/views
 views-slice: $(SLICE_VIEWS)/mre_slice.lef
 
 $(SLICE_VIEWS)/mre_slice.lef: $(SLICE)/final/mre_slice.def flow/common/write_views.tcl $(SLICE_SDC_func)
 	@echo "== views mre_slice"
 	@mkdir -p $(@D)
-	@grep -v '^set_driving_cell' $(SLICE_SDC_func) > $(@D)/mre_slice_views.sdc
+	@grep -v -e '^set_driving_cell' -e '^set_false_path -to $$scan_data' $(SLICE_SDC_func) > $(@D)/mre_slice_views.sdc
 	$(call layout_view,SS,$(@D)/mre_slice.lef)
 	$(call layout_view,TT)
 	$(call layout_view,FF)
@@ -225,6 +227,16 @@ $(SLICE)/pictures/mre_slice.png: $(SLICE)/final/mre_slice.def flow/common/layout
 # routed slice's M5 straps, written into the sign-off configuration
 power-sources-slice: $(SLICE)/final/mre_slice.def flow/mre_slice/power_sources.py
 	$(PYTHON) flow/mre_slice/power_sources.py --def $< --toml signoff/mre_slice.toml
+
+# The slice's whole run, which the top's power and level checks read. The
+# top's record and whole run wait for it, and start it where it is missing
+# or older than the layout.
+SLICE_RUN = $(SLICE)/signoff/report.json
+$(SLICE_RUN): $(SLICE)/final/mre_slice.def
+	@if pgrep -af 'signoff run signoff/mre_slice.toml' | grep -v -e '--only' -e '--early' | grep -q .; then \
+	  echo "slice run: the slice's whole run is going on; wait for it"; exit 1; fi
+	-@$(MAKE) --no-print-directory signoff-slice
+	@test -s $@ || (echo "slice run: FAIL the slice's whole run left no report"; exit 1)
 
 # Whole sign-off of the slice; it takes 20 minutes or more
 signoff-slice: $(SLICE)/final/mre_slice.def
@@ -330,3 +342,4 @@ ci:
 -include scripts/checks.mk
 -include scripts/handoff.mk
 -include tools/mutant_equiv.mk
+-include tools/scan_si_proof.mk

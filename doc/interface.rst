@@ -153,8 +153,11 @@ Ports
 Input delays (from the mean clock arrival at the registers) are 530 ps on
 ``ingN_``, 650 ps on ``uc_hold`` and 4 ns on the APB inputs. Output delays are
 590 ps on ``egrN_``, 650 ps on ``uc_sof`` and 4 ns on the APB outputs. The
-``ingN_``, ``egrN_`` and ``uc_`` figures hold in both directions. Every other
-port has half the period.
+``ingN_``, ``egrN_`` and ``uc_`` figures hold in both directions. In
+functional mode ``scan_in`` and ``scan_out`` need only be constrained (0 ns),
+because with ``scan_en`` low ``scan_in`` reaches only scan inputs that the
+flops ignore and ``scan_out`` is not observed. Every other port, and every
+port in scan shift, has half the period.
 
 Ingress ports
 -------------
@@ -351,9 +354,17 @@ Requests that meet
 Scan
 ----
 
-The chains are stitched after placement, so their lengths are given in the
-run records. Each chain shifts on the rising edge of its clock while
-``scan_en`` is high.
+The chains are stitched after placement and ordered again once the clock
+tree is built, so their lengths are given in the run records. Within a
+chain, the flops of one clock leaf follow each other by location, and the
+leaves follow each other region by region, each region's leaves from the
+latest clock arrival to the earliest. A hop therefore stays under one leaf
+and clock gate, except at the few hundred hops between leaves, where the
+launching leaf is clocked no earlier than the capturing one within a region.
+Each chain shifts on the rising edge of its clock while ``scan_en`` is high,
+and keeps its ports and its length. The order of the flops along a chain
+follows the layout, so test patterns must be generated from the final
+netlist (the scan-shift check traces every chain there).
 
 .. list-table::
    :header-rows: 1

@@ -31,7 +31,8 @@ CHECK_SIM_MODELS = $(abspath $(CHECK_CELL_MODELS) tb/cells/ICGx1_ASAP7_75t_R.sv 
 .PHONY: checks check-scan check-scan-slice check-scan-top check-reset-x check-reset-x-slice check-reset-x-top \
         check-cell-mix check-ir check-bus-plan check-latency check-flat-timing check-flat-timing-slice check-coupled-timing \
         check-coupling-screen test-coupling-screen coupled-metrics coupled-grounded \
-        check-placed-top check-pin-order pin-order test-checks ir-copies hold-cells test-hold-cells
+        check-placed-top check-pin-order pin-order test-checks ir-copies hold-cells test-hold-cells \
+        slice-hold-budget test-slice-hold-budget
 
 # Fail with a check's own prefix when an input is missing
 define require
@@ -314,3 +315,37 @@ hold-cells:
 
 test-hold-cells:
 	@PYTHON=$(PYTHON) tests/cases/hold_cells/run.sh
+
+# Hold budgets of the slice's inner edge: the earliest arrival at each slice
+# input over the eight copies at FF, from the routed levels, then the
+# budgets written into both slice SDCs
+BUDGET_WORK ?= $(CHECKS)/slice_hold_budget
+BUDGET_MARGIN ?= 10
+BUDGET_SOURCE ?= the routed layouts
+
+slice-hold-budget:
+	@echo "== slice input arrivals at FF, mre_top with its slices"
+	$(call require,slice_hold_budget,$(CHECK_SLICE_NETLIST) $(CHECK_TOP_NETLIST) $(CHECK_TOP_SPEF) $(CHECK_SLICE_SPEF))
+	@mkdir -p $(BUDGET_WORK)
+	@FLAT_FF_LIBS="$(call corner_libs,FF)" FLAT_NETLISTS="$(CHECK_SLICE_NETLIST) $(CHECK_TOP_NETLIST)" FLAT_TOP=mre_top \
+	  FLAT_TOP_SPEF=$(CHECK_TOP_SPEF) FLAT_CHILD_SPEF=$(CHECK_SLICE_SPEF) FLAT_CHILDREN="$(CHECK_SLICES)" \
+	  FLAT_SDC=constraints/mre_top_func.sdc BUDGET_OUT=$(BUDGET_WORK)/arrivals.csv \
+	  $(CHECK_PIN) $(STA) -no_init -exit scripts/slice_hold_budget.tcl > $(BUDGET_WORK)/sta.log 2>&1 \
+	  || (tail -20 $(BUDGET_WORK)/sta.log; echo "slice_hold_budget: FAIL the timer stopped"; exit 1)
+	@grep '^slice_hold_budget:' $(BUDGET_WORK)/sta.log | tail -2
+	@$(PYTHON) scripts/slice_hold_budget.py $(BUDGET_WORK)/arrivals.csv --margin $(BUDGET_MARGIN) \
+	  --source "$(BUDGET_SOURCE)" --sdc constraints/mre_slice_func.sdc constraints/mre_slice_shift.sdc
+
+test-slice-hold-budget:
+	@echo "== slice hold budget cases"
+	@mkdir -p $(BUDGET_WORK)/cases
+	@cp tests/cases/slice_hold_budget/target.sdc $(BUDGET_WORK)/cases/good.sdc
+	@$(PYTHON) scripts/slice_hold_budget.py tests/cases/slice_hold_budget/good.csv --copies 2 \
+	  --sdc $(BUDGET_WORK)/cases/good.sdc > $(BUDGET_WORK)/cases/good.log 2>&1 \
+	  && diff -u tests/cases/slice_hold_budget/expected.sdc $(BUDGET_WORK)/cases/good.sdc \
+	  && echo "slice_hold_budget cases: good PASS" || (cat $(BUDGET_WORK)/cases/good.log; echo "slice_hold_budget cases: good FAIL"; exit 1)
+	@cp tests/cases/slice_hold_budget/target.sdc $(BUDGET_WORK)/cases/bad.sdc
+	@if $(PYTHON) scripts/slice_hold_budget.py tests/cases/slice_hold_budget/missing_copy.csv --copies 2 \
+	  --sdc $(BUDGET_WORK)/cases/bad.sdc > $(BUDGET_WORK)/cases/bad.log 2>&1; then \
+	  echo "slice_hold_budget cases: missing_copy FAIL, the script passed"; exit 1; fi
+	@grep FAIL $(BUDGET_WORK)/cases/bad.log; echo "slice_hold_budget cases: missing_copy PASS, the script failed as it must"

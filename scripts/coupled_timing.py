@@ -274,6 +274,13 @@ def main():
               f" {change:>8.1f}{verdict}")
         if found["coupled"] < 0:
             failures.append((mode, label, name))
+    # A class without a timed path, such as the scan inputs in functional
+    # mode, is named rather than left out
+    for mode, _ in args.mode:
+        for label, _, _ in CHECKS:
+            for name in classes:
+                if (mode, label, name) not in results:
+                    print(f"coupled_timing: {mode:<6} {label:<9} {name:<22} no timed path in this mode")
     for mode, _ in args.mode:
         for label, _, _ in CHECKS:
             rows = [found for (row_mode, row_label, _), found in results.items() if (row_mode, row_label) == (mode, label)]

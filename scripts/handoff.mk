@@ -69,14 +69,15 @@ $(HANDOFF)/mre_top.gds: $(HANDOFF_NOTE) scripts/handoff_gds.py
 	cp $(HANDOFF_TOP_FINAL)/mre_top.gds $@
 
 # Timing views of the top, one corner per session, from the functional
-# constraints without the driving cells as for the slice, with the slice's
-# view of the same corner. The SS session writes the abstract as well.
+# constraints without the driving cells and the SI false path, as for the
+# slice, with the slice's view of the same corner. The SS session writes
+# the abstract as well.
 HANDOFF_VIEW_SDC = $(HANDOFF_WORK)/mre_top_views.sdc
 HANDOFF_VIEW_INPUTS = $(HANDOFF_NOTE) $(HANDOFF_VIEW_SDC) flow/common/write_views.tcl
 
 $(HANDOFF_VIEW_SDC): constraints/mre_top_func.sdc
 	@mkdir -p $(@D)
-	grep -v '^ *set_driving_cell' $< > $@
+	grep -v -e '^ *set_driving_cell' -e '^ *set_false_path -to $$scan_data' $< > $@
 
 $(HANDOFF)/mre_top_SS.lib $(HANDOFF_WORK)/mre_top_abstract.lef &: $(HANDOFF_VIEW_INPUTS)
 	$(call handoff_top_view,SS,$(HANDOFF_WORK)/mre_top_abstract.lef)
@@ -197,7 +198,7 @@ check-liberty: $(filter $(HANDOFF)/%,$(LIBERTY_VIEWS))
 	@echo "== Liberty views against the timer, $(LIBERTY_LEVELS) at $(LIBERTY_CORNERS)"
 	@mkdir -p $(LIBERTY_WORK)
 	@$(foreach level,$(LIBERTY_LEVELS),\
-	  grep -v '^ *set_driving_cell' constraints/$(level)_func.sdc > $(LIBERTY_WORK)/$(level)_views.sdc;)
+	  grep -v -e '^ *set_driving_cell' -e '^ *set_false_path -to $$scan_data' constraints/$(level)_func.sdc > $(LIBERTY_WORK)/$(level)_views.sdc;)
 	@$(PYTHON) scripts/check_liberty.py \
 	  $(foreach level,$(LIBERTY_LEVELS),\
 	    --level $(level) $(LIBERTY_NETLIST_$(level)) $(LIBERTY_SPEF_$(level)) $(LIBERTY_WORK)/$(level)_views.sdc) \

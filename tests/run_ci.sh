@@ -44,6 +44,9 @@ step model python3 -m pytest -q tests/test_model.py
 step check-floorplan-cases make test-check-floorplan
 step check-layout-cases make test-check-layout
 step coupling-screen-cases make test-coupling-screen
+step hold-cells-cases make test-hold-cells
+step slice-hold-budget-cases make test-slice-hold-budget
+step scan-si-proof-cases make test-proof-si
 
 # Specification, bench and mutants at both levels
 step signoff-top-function signoff_step build/ci/signoff_top_function \

@@ -12,6 +12,15 @@ detailed_placement
 estimate_parasitics -placement
 source $::env(COMMON_FLOW)/macro_clock_report.tcl
 
+# Order the chains by clock leaf, now that the leaves are known
+source $::env(COMMON_FLOW)/scan_restitch.tcl
+set flops [lmap inst [[ord::get_db_block] getInsts] { expr {[string match SDFH* [[$inst getMaster] getName]] ? $inst : [continue]} }]
+scan_restitch {0 1} $flops
+
+# Drive the group table's long write lines from strong cells
+source [file join [file dirname $::env(POST_CTS_TCL)] ram_drivers.tcl]
+estimate_parasitics -placement
+
 # Free scan_en, then repair setup and hold at both corners with coupling
 # counted. Each fakeram input needs 50 ps of hold, which takes more buffers
 # than the default cap.

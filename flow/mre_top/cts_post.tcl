@@ -28,6 +28,15 @@ foreach pin [lsort -dictionary [lmap object [get_pins u_slice*/clk] { get_full_n
 }
 source $::env(TOP_FLOW_DIR)/clock_report.tcl
 
+# Order the spine's chains by clock leaf, now that the leaves are known:
+# both clk chains together, the pclk chain on its own
+source $::env(COMMON_FLOW)/scan_restitch.tcl
+set core_flops [concat [chain_members 16] [chain_members 17]]
+set apb_flops [chain_members 18]
+scan_restitch {16 17} $core_flops 1 8
+scan_restitch {18} $apb_flops 1 4
+estimate_parasitics -placement
+
 # Free scan_en, then repair setup and hold at both corners. Setup is
 # repaired with coupling counted; hold is not, because routing moves the
 # clock estimates that it would pad for, and the routed repair counts

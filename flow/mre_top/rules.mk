@@ -6,7 +6,7 @@ TOP_RESULTS = $(TOP)/orfs/results/asap7/mre_top/base
 TOP_LOGS = $(TOP)/orfs/logs/asap7/mre_top/base
 TOP_SCRIPTS = $(addprefix flow/mre_top/,config.mk floorplan.tcl pins.tcl tapcell.tcl pdn.tcl stitch.tcl resize.tcl repair.tcl) \
               flow/common/scan_swap.tcl tools/tools.mk $(LAYOUT_BUS_ROUTING_TCL)
-TOP_CTS_SCRIPTS = $(addprefix flow/mre_top/,cts.mk cts_pre.tcl cts_post.tcl clock_report.tcl) constraints/mre_top_flow.sdc \
+TOP_CTS_SCRIPTS = $(addprefix flow/mre_top/,cts.mk cts_pre.tcl cts_post.tcl clock_report.tcl) constraints/mre_top_flow.sdc flow/common/scan_restitch.tcl \
                   $(LAYOUT_CTS_SETTINGS_TCL) $(LAYOUT_HOLD_REPAIR_TCL) flow/common/coupled_repair.tcl \
                   $(LAYOUT_CROSSTALK_MODEL_TCL)
 TOP_ROUTE_SCRIPTS = flow/mre_top/route.mk flow/mre_top/final_pre.tcl flow/mre_top/grt_pre.tcl flow/common/coupled_repair.tcl \
@@ -354,7 +354,7 @@ bumps-top: $(TOP)/final/mre_top.def
 
 # Whole sign-off of the top. It reads the slice's views and GDS where the
 # slice flow leaves them, and takes the better part of an hour.
-signoff-top: $(TOP)/final/mre_top.def
+signoff-top: $(TOP)/final/mre_top.def $(SLICE_RUN)
 	@echo "== signoff mre_top"
 	@if pgrep -af 'signoff run' | grep -v -e '--only' -e '--early' | grep -q .; then \
 	  echo "signoff-top: another whole sign-off run is going on; wait for it"; exit 1; fi
@@ -362,8 +362,9 @@ signoff-top: $(TOP)/final/mre_top.def
 	  echo $$? > $(TOP)/signoff.status; } 2>&1 | tee $(TOP)/signoff.log
 	@exit $$(cat $(TOP)/signoff.status)
 
-# Figures of a new top layout into runs/signoff.csv (see record-slice)
-record-top: $(TOP)/final/mre_top.def
+# Figures of a new top layout into runs/signoff.csv (see record-slice),
+# once the slice's whole run has finished
+record-top: $(TOP)/final/mre_top.def $(SLICE_RUN)
 	$(TOP_PIN) $(SIGNOFF) run signoff/mre_top.toml --record --only $(RECORD_CHECKS) -j $(TOP_THREADS) --out $(TOP)/signoff_record
 
 clean-top:
