@@ -19,3 +19,9 @@ set_false_path -from [get_ports scan_en] -to [get_clocks pclk]
 set scan_data [get_pins -hierarchical */SI]
 unset_path_exceptions -to $scan_data
 set_false_path -setup -to $scan_data
+
+# Ask the ingress ports for 6 ps more hold in repair. The slices' views hide
+# what coupling takes inside the slices on these paths (11 ps in run r13,
+# where the routed margin alone left -2.1 ps flat with coupling), and
+# raising that margin for every end padded the scan hops instead.
+set_input_delay {*}[at_mean_arrival clk] -min -6 [get_ports {ing*_beat[*] ing*_gid[*] ing*_valid}]

@@ -11,7 +11,12 @@ export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 # plus 6 ps for that spread, plus 5 ps for coupling inside the slices on the
 # ingress port paths, which the top's repair does not see through the
 # slices' uncoupled views (run r12: 14 ps lost there, 11 ps left 0.0 ps).
+# The flow constraints ask the ingress ports for 6 ps more (run r13).
 export ECO_HOLD_MARGIN = 16
+
+# Ends under 10 ps of hold with coupling get a buffer before that repair,
+# which keeps a round only where the worst end gains (run r13)
+export ECO_PAD_MARGIN = 10
 
 # Setup repair alone at global route
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/grt_pre.tcl
