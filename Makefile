@@ -200,7 +200,7 @@ views-slice: $(SLICE_VIEWS)/mre_slice.lef
 $(SLICE_VIEWS)/mre_slice.lef: $(SLICE)/final/mre_slice.def flow/common/write_views.tcl $(SLICE_SDC_func)
 	@echo "== views mre_slice"
 	@mkdir -p $(@D)
-	@grep -v -e '^set_driving_cell' -e '^set_false_path -to $$scan_data' $(SLICE_SDC_func) > $(@D)/mre_slice_views.sdc
+	@grep -v -e '^set_driving_cell' -e 'set_false_path -to $$scan_data' $(SLICE_SDC_func) > $(@D)/mre_slice_views.sdc
 	$(call layout_view,SS,$(@D)/mre_slice.lef)
 	$(call layout_view,TT)
 	$(call layout_view,FF)

@@ -15,8 +15,9 @@ set_case_analysis 0 [get_ports scan_en]
 # scan_en at 0 every flop takes D and ignores SI, which the scan data
 # equivalence proof shows for the routed netlist, so SI is no endpoint
 # here. Shift mode times every SI path.
-set scan_data [get_pins -hierarchical */SI]
-set_false_path -to $scan_data
+# A netlist before the scan swap has no SI pin and takes no exception.
+set scan_data [get_pins -quiet -hierarchical */SI]
+if {[llength $scan_data]} { set_false_path -to $scan_data }
 
 # Port drive and load
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]

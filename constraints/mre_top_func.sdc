@@ -81,8 +81,9 @@ set_output_delay {*}$core -min 0 [get_ports $chains_out]
 # equivalence proof shows for the routed netlist, so the top's SI pins are
 # no endpoints here. Shift mode times every SI path, and the slices' views
 # keep the check at their scan_in pins.
-set scan_data [get_pins -hierarchical */SI]
-set_false_path -to $scan_data
+# A netlist before the scan swap has no SI pin and takes no exception.
+set scan_data [get_pins -quiet -hierarchical */SI]
+if {[llength $scan_data]} { set_false_path -to $scan_data }
 
 # APB
 set apb_in [get_ports {paddr[*] psel penable pwrite pwdata[*]}]

@@ -77,7 +77,7 @@ HANDOFF_VIEW_INPUTS = $(HANDOFF_NOTE) $(HANDOFF_VIEW_SDC) flow/common/write_view
 
 $(HANDOFF_VIEW_SDC): constraints/mre_top_func.sdc
 	@mkdir -p $(@D)
-	grep -v -e '^ *set_driving_cell' -e '^ *set_false_path -to $$scan_data' $< > $@
+	grep -v -e '^ *set_driving_cell' -e 'set_false_path -to $$scan_data' $< > $@
 
 $(HANDOFF)/mre_top_SS.lib $(HANDOFF_WORK)/mre_top_abstract.lef &: $(HANDOFF_VIEW_INPUTS)
 	$(call handoff_top_view,SS,$(HANDOFF_WORK)/mre_top_abstract.lef)
@@ -198,7 +198,7 @@ check-liberty: $(filter $(HANDOFF)/%,$(LIBERTY_VIEWS))
 	@echo "== Liberty views against the timer, $(LIBERTY_LEVELS) at $(LIBERTY_CORNERS)"
 	@mkdir -p $(LIBERTY_WORK)
 	@$(foreach level,$(LIBERTY_LEVELS),\
-	  grep -v -e '^ *set_driving_cell' -e '^ *set_false_path -to $$scan_data' constraints/$(level)_func.sdc > $(LIBERTY_WORK)/$(level)_views.sdc;)
+	  grep -v -e '^ *set_driving_cell' -e 'set_false_path -to $$scan_data' constraints/$(level)_func.sdc > $(LIBERTY_WORK)/$(level)_views.sdc;)
 	@$(PYTHON) scripts/check_liberty.py \
 	  $(foreach level,$(LIBERTY_LEVELS),\
 	    --level $(level) $(LIBERTY_NETLIST_$(level)) $(LIBERTY_SPEF_$(level)) $(LIBERTY_WORK)/$(level)_views.sdc) \
