@@ -103,7 +103,9 @@ Checks
        states, and it writes ``results.csv`` with the worst coupled endpoint
        and the nets whose stages lose most slack along the class's ten worst
        coupled paths, each timed again without the model along the same pins
-     - no negative coupled slack, setup at SS, hold at SS and FF
+     - no negative coupled slack, setup at SS, hold at SS and FF. A class
+       with no timed path in a mode (the scan inputs in functional mode,
+       whose only ends are false) is named as such
      - ``check-coupled-timing``
    * - Coupling screen
      - Screens every static and quasi-static net of both levels for a
@@ -118,8 +120,18 @@ Checks
        `Coupling screen`_). It writes ``victims.csv`` with every net
      - no net with a coupled share over 0.25 and a run over its length
        limit
-     - ``check-coupling-screen``, which is not part of ``make checks``
-       while it fails (see the README)
+     - ``check-coupling-screen``
+   * - Scan input proof
+     - Proves on each level's final netlist that, with ``scan_en`` at 0, no
+       scan flop's SI pin can change a register or an output: a copy with
+       every SI pin on a free input of its own is proved equal, register by
+       register, to the netlist. At the top the slices are boxes, and the
+       copy ties each slice's ``scan_en`` pin low, so that the top's run
+       also shows that the top holds it at 0. This is the proof of the
+       functional-mode false path to the SI pins (the tools' README, section
+       Scan input proof, gives the tool and its settings)
+     - proved, exit 0, within 1,200 s
+     - ``proof-si`` (``proof-si-slice``, ``proof-si-top``)
    * - Pin order
      - Reads every signal pin of the top's DEF (its edge, from where its
        shape meets the die area, its layer, placed location and place in
@@ -154,7 +166,19 @@ Checks
      - no match, and no warning or error while the SDC is read
      - ``make handoff``, or ``handoff-sdc-read`` on one file
 
-``make checks`` runs all of them in turn and ends with one verdict. The
+``make checks`` runs all of them in turn and ends with one verdict.
+
+Two scripts report figures without a bar. ``make hold-cells`` counts the
+hold buffers (instances that the repair named ``hold``) and delay cells
+(other repeaters of the ``HB`` cells) of both final netlists by class: SI
+hops, where every sink is a scan flop's SI pin, each input port or bus
+between the top and a slice that reaches the cell through repeaters, and
+the rest. A cell that fits two classes counts in the first of SI hops,
+input port, from a slice, to a slice. ``make slice-hold-budget`` times the
+top with its slices flat at FF, writes the earliest arrival at each slice
+input over the eight copies less that copy's mean register clock arrival,
+and writes the slice's inner-edge hold budgets from it into both slice
+SDCs (the interface's hold budgets, less ``BUDGET_MARGIN``). The
 hand-off constraints are checked by ``make handoff`` as it writes them, and
 ``make test-handoff`` runs that check, the GDS, bump and read-back steps of
 the hand-off on their own bad inputs in ``tests/cases/handoff/``.
@@ -424,7 +448,15 @@ within the limit, on which the IR check must pass. Their figures are made
 up for the test.
 
 The coupling screen's cases are small layouts of their own, run by ``make
-test-coupling-screen`` and in CI rather than by ``make test-checks``. In
+test-coupling-screen`` and in CI rather than by ``make test-checks``. The
+same holds for the scan input proof (``make test-proof-si``: a netlist
+whose middle flop takes an inverted ``scan_en`` must fail at that flop and
+its good twin must be proved), the hold-cell census (``make
+test-hold-cells``: two small netlists with their expected counts, and a
+truncated netlist, a duplicate module, a top without its slice and a level
+without hold cells, each of which must fail) and the hold budget script
+(``make test-slice-hold-budget``: arrivals from two slices must give the
+expected block, and arrivals that lack a slice must fail). In
 ``coupling/scan_en_short_run``, on which the screen must pass, the same
 ``scan_en`` net keeps a share of 0.31, but its neighbour is two tracks away
 except for its last 4 um, which is under the length limit.

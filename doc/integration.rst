@@ -4,8 +4,9 @@ Integration notes
 The engine is delivered as one hard block, ``mre_top``, with its eight
 ``mre_slice`` partitions inside its GDS. This page tells you what to connect
 around it, which views to use and how each was made and checked. Figures
-name the run that made them. Run r11 is release 1.0, and run r12 made the
-layouts and the crosstalk figures of release 1.1 (the table of runs).
+name the run that made them. Run r11 is release 1.0, run r12 made the
+layouts and the crosstalk figures of release 1.1, and run r13 those of
+release 1.2 (the table of runs).
 
 Making the views
 ----------------
@@ -30,13 +31,13 @@ Making the views
        manifest, and reads the top's views back in a small chip-level
        session
    * - ``make checks``
-     - the project's own checks (doc/checks.rst), among them the Liberty
+     - the project's own checks (Project checks), among them the Liberty
        views against their layouts and the pin order against the routed top
    * - ``make clock-reference``
      - the clock reference of the port budgets below, from the final
        databases
    * - ``make pin-order``
-     - writes the pin order tables (doc/pin_order.rst) from the routed top
+     - writes the pin order tables (Pin order of the port logic) from the routed top
 
 Hand-off views
 --------------
@@ -136,7 +137,7 @@ sign-off takes it. For ``mre_top`` these are the spine's own flops (2,386 on
 flops, from its own clock pin, and its port budgets are those of
 signoff/mre_slice.toml (the hand-off's budget table). The arrivals below
 count from the block's clock pin, from the final databases and their
-parasitics of run r12.
+parasitics of run r13.
 
 .. list-table::
    :header-rows: 1
@@ -148,24 +149,36 @@ parasitics of run r12.
      - FF (ps)
    * - ``mre_top``
      - ``clk``
-     - 642.7
-     - 456.6
-     - 350.5
+     - 644.0
+     - 463.6
+     - 361.1
    * - ``mre_top``
      - ``pclk``
-     - 155.3
-     - 112.7
-     - 88.7
+     - 161.8
+     - 116.9
+     - 91.5
    * - ``mre_slice``
      - ``clk``
-     - 281.8
-     - 198.0
-     - 151.5
+     - 287.6
+     - 203.4
+     - 156.2
 
 The chip's clock must therefore reach the block's ``clk`` pin that much
 before the port logic's own register clock, or the difference must be taken
-out of the budgets. The slices' registers are clocked 19 to 25 ps after the
-spine's at SS (run r12), and inside the block that is closed by flat timing.
+out of the budgets. The slices' registers are clocked 4 ps after the
+spine's on average at SS (flat timing of run r13), and inside the block
+that is closed by flat timing.
+
+Inside the block, each input of a slice's inner edge (``xbo_beat``,
+``xbo_valid``, ``arb_gnt``, ``slot_start``, ``rst_n`` and the CSR lines)
+has a hold budget of its own, from 1 to 40 ps after the slice's reference.
+It is the earliest arrival at that pin over the eight slices at FF,
+measured flat on release 1.1's routed layouts, less 10 ps, and it stands
+at the end of both slice SDCs (``make slice-hold-budget`` writes it). The
+hand-off's slice SDCs carry these values, and the budget table gives their
+bound. Flat timing of both routed levels, with and without coupling, is
+what shows that the top meets them. The outer-edge inputs keep a hold
+budget of 0 ps, as the ports in front of them do.
 
 Resets
 ------
@@ -207,7 +220,21 @@ inverted.
      - 69
 
 The lengths were read from the final netlists by the scan-shift check of
-run r11, and run r12 traced the same 19 chains.
+run r13. The order of the flops along each chain changed in release 1.2:
+the chains are stitched again once the clock tree is built, so that the
+flops of one clock leaf follow each other, and the patterns of an earlier
+release do not fit. Generate the patterns from the final netlist of the
+release that you integrate.
+
+In functional mode your constraints need only constrain ``scan_in`` and
+``scan_out``, at 0 ns or more from the clock reference below. With
+``scan_en`` low, ``scan_in`` reaches only scan inputs that the flops ignore
+and ``scan_out`` carries no function, so the block's functional SDC sets a
+false path to every scan flop's ``SI`` pin. The project's equivalence proof
+shows on both routed netlists that no ``SI`` pin can change a register or an
+output while ``scan_en`` is 0. The timing views keep the ``scan_in`` checks,
+so that they serve scan shift as well. In shift mode every scan port keeps
+half the period.
 
 Power
 -----
@@ -227,28 +254,28 @@ rail is shared as 0.75% within a slice and 2.25% at the top.
      - Static IR drop, VDD / VSS
      - Limit
    * - ``mre_slice``, each copy
-     - 18.9 mW
-     - 0.57% / 0.51% as ``u_slice0``, 0.64% / 0.58% at the worst copies
-       (``u_slice1``, ``u_slice5``)
+     - 18.95 mW
+     - 0.57% / 0.54% as ``u_slice0``, 0.62% / 0.60% at the worst copy
+       (``u_slice5``)
      - 0.75%
    * - ``mre_top`` with its slices
-     - 161.3 mW
-     - 1.72% / 1.73%
+     - 161.13 mW
+     - 1.71% / 1.74%
      - 2.25%
    * - Both levels added, the worst copy
      -
-     - 2.36% / 2.32%
+     - 2.32% / 2.33%
      - 3%
 
-The figures are from run r12 and are estimates, because the SRAMs' power is
+The figures are from run r13 and are estimates, because the SRAMs' power is
 the specification's estimate. The drop at the top is fed only at the bumps,
 and each slice copy is fed where the top's via stacks land on it.
 
 Crosstalk
 ---------
 
-Release 1.1 was timed flat across both levels, from both netlists and both
-SPEFs, with the layout tool's model of switching neighbours on (run r12).
+Release 1.2 was timed flat across both levels, from both netlists and both
+SPEFs, with the layout tool's model of switching neighbours on (run r13).
 The model counts coupled routed wires alone, as Project checks (section
 Coupled timing) sets out. It is the layout tool's estimate: no sign-off
 crosstalk or noise analysis ran, and the model goes by each net's share of
@@ -262,40 +289,38 @@ capacitances.
      - Worst slack without coupling
      - Worst slack with coupling
      - Where
-   * - Setup at SS, functional, every class but the scan ports
-     - +177.2 ps
-     - +44.3 ps
-     - egress ports
-   * - Setup at SS, functional, scan ports
-     - +51.4 ps, +81.5 ps
-     - -48.2 ps, -17.1 ps
-     - ``scan_in`` into the slices, ``scan_out`` from them
-   * - Setup at SS, shift
-     - +3,950 ps
-     - +3,858 ps
-     - ``scan_in`` into the slices
-   * - Hold at SS
-     - +32.9 ps
-     - +30.4 ps
+   * - Setup at SS, functional
+     - +110.1 ps
+     - +19.8 ps
      - inside the slices
+   * - Setup at SS, functional, ``scan_out``
+     - +440.4 ps
+     - +197.8 ps
+     - from the slices to the ports
+   * - Setup at SS, shift
+     - +4,031 ps
+     - +3,922 ps
+     - ``scan_in`` and ``scan_en`` into the slices
+   * - Hold at SS
+     - +40.2 ps
+     - +13.3 ps
+     - ``scan_en`` to the spine's flops
    * - Hold at FF
-     - +22.0 ps
-     - +4.8 ps
+     - +13.2 ps
+     - +1.7 ps
      - ingress ports into the slices
 
-The functional-mode setup of the scan ports is the one miss. Those paths
-end at the slices' SI pins, which the scan flops ignore while ``scan_en``
-is low, and at ``scan_out``, which carries no function then. In shift mode,
-where they are used, they keep 3.8 ns. The figures without coupling are
+In functional mode ``scan_in`` reaches only SI pins, whose checks are
+false there, so it has no timed path. The figures without coupling are
 those of the flat check, which reads the slices' own wires, so they differ
 from sign-off's figures through the slices' views.
 
 Both levels repair timing with the model on, and the static runs (resets,
 ``scan_en``, ``test_mode``, clock-gate enables and the CSR lines into the
-slices) are routed at twice the spacing of their layers. The project's own
-glitch screen passed 1,621 of these 1,653 nets; the other 32 are the group
-table's write lines inside each slice, synchronous data that the RAM samples
-at the clock edge.
+slices) are routed at twice the spacing of their layers. The group table's
+write lines inside each slice are driven from strong cells and cut into
+pieces of 12 um at most. The project's own glitch screen passes every one
+of the static nets of both levels.
 
 Not analysed for crosstalk: coupling between the top's wires and the
 slices' wires under them, which neither level's SPEF holds; coupling to

@@ -19,7 +19,7 @@ crosspoint buffers replaced by the egress copy buffers. The one change to it
 is described under `Arbitration`_.
 
 What you see at the ports and registers is specified in the interface
-specification (doc/interface.rst). This document describes how the engine
+specification (Ashford-MRE interface). This document describes how the engine
 produces that behaviour.
 
 Units
@@ -478,7 +478,11 @@ have a single timing view.
      - ``test_mode`` = 1, ``scan_en`` free
 
 Budgets count from the mean clock arrival at the registers. The slice's port
-budgets follow from the bus plan (doc/bus_plan.rst).
+budgets follow from the Bus plan, and the hold budgets of
+its inner-edge inputs from the top's earliest arrivals there (the
+integration notes, section Clock reference of the budgets). Functional mode
+sets a false path to the scan flops' SI pins, which the flops ignore while
+``scan_en`` is 0, and constrains the scan ports only.
 
 Slice ports
 -----------

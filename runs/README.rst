@@ -145,6 +145,19 @@ file.
      - none short of tracks
      - 0 router markers, 0 judged deck markers
      - 16,917 top, 17,025 slice
+   * - r13
+     - ``b76f315``
+     - both, scan and hold recovery, release 1.2 from an empty build folder
+     - GDS, whole sign-off of both levels with ``--release`` (PASS),
+       own checks (PASS), hand-off
+     - +157.4 (top), +43.8 (slice), +114.5 (flat); +19.8 (flat with
+       coupling)
+     - 0
+     - +12.6 (top, FF), +12.4 (slice, FF), +12.0 (flat, FF), +1.7
+       (flat with coupling, FF)
+     - none short of tracks
+     - 0 router markers, 0 judged deck markers
+     - 15,406 top, 15,003 slice
 
 The WNS, TNS and hold figures are estimates, because the SRAMs are timed
 from their typical-only view derated 10%, and the top's figures also rest on
