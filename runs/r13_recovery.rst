@@ -226,7 +226,7 @@ Commands, in a fresh clone of ``b76f315`` with an empty build folder,
 
   make signoff SIGNOFF_ARGS=--release     # 99 min 6 s
   make handoff HANDOFF_RUN="r13"          # 3 min 12 s, read-back PASS
-  make test-checks                        # see below
+  make test-checks                        # 19 min 39 s, 32 passed, 0 failed
 
 The figures above were recorded before, from the same layouts built in the
 working checkout (``make record-slice``, the slice's whole run, ``make
@@ -253,6 +253,10 @@ The own checks of the same run (``build/checks/checks.log``)::
   proof_si: PASS mre_slice, no SI pin reaches a register or output
   proof_si: PASS mre_top, no SI pin reaches a register or output
   checks: PASS
+
+``make test-checks`` then ran every own check on its good input and on
+each bad input in the same clone: ``32 passed, 0 failed``. The coupled
+timing's good input, which release 1.1's layouts failed, passes.
 
 Worst paths in short:
 

@@ -28,7 +28,7 @@ folder and ran `make signoff SIGNOFF_ARGS=--release` in 99 minutes. It
 said SIGNOFF PASS for `mre_slice` and for `mre_top` with the release bars,
 and the own checks passed whole (`make checks`, the coupled timing and the
 glitch screen among them). `make handoff` wrote the hand-off views from the
-same build.
+same build, and `make test-checks` there said 32 passed, 0 failed.
 The record of run r13 gives the baseline, the causes, the attempts, the
 commands and the figures. Later commits change documents, and `0e8fffe`
 makes the functional SI false path apply only where the netlist has scan
