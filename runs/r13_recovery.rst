@@ -219,8 +219,8 @@ the input's budget of 841 ps leaves it nothing more to give.
 Release run
 -----------
 
-Commands, in a fresh clone of ``b76f315`` with an empty build folder,
-``../shared`` beside it for the lock, on the 15-core build machine:
+Commands, in a fresh clone of ``b76f315`` with an empty build folder, on
+the 15-core build machine:
 
 ::
 
