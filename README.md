@@ -110,6 +110,9 @@ Open and not checked:
 - Power recovery by threshold and size was tried at the slice's global
   route and not taken: with the model of switching neighbours it changed
   nothing, and without it the TT workload power fell by 0.1% (r13).
+- The slice's setup slack fell from +78.2 ps (release 1.1) to +43.8 ps.
+  Its worst path is an `xbo_beat` input through hold buffers that the bit's
+  3 ps budget still needs (r13, Worst paths in short).
 - The crosstalk figures are the layout tool's estimate. No sign-off
   crosstalk or noise analysis ran, the model does not read the extracted
   couplings, and the screen is the project's own (the integration notes,
