@@ -282,11 +282,14 @@ Deck DRC review of release 1.1
 
 Twenty-one further seeds (``make drc-review``, seeds 2 to 22, one at a
 time at two processes, about 480 s each) ran on release 1.1's slice in its
-own clone. Every one passed with no judged marker. ``scripts/drc_windows.py``
-counts 105 of the 168 windows drawn over the 22 runs
-(``r13/release11_drc_windows.txt``), and each late seed added about one.
-The script names a window by the centre of its cell shapes, and the windows
-over the RAMs, which hold only a sliver of a row's end, share that centre,
-so it undercounts them: by all their shapes 111 windows were drawn, 22 of
-them over the RAMs. The script was not changed. No further seed ran on the
-top, where one seed takes about 2.3 hours at two processes.
+own clone. Every one passed with no judged marker, and together with the
+whole run's seed they drew 111 of the slice's 168 windows
+(``r13/release11_drc_windows.txt``). Each late seed added about one, and
+few windows over the RAMs come up. ``scripts/drc_windows.py`` named a
+window by the centre of its cell layer's shapes, which the windows over
+the RAMs share (a sliver of a row's end), and so counted 105. It now names
+a window by the extent of its shapes on every layer, fails where two
+windows of one run cannot be told apart, and has cases of its own (``make
+test-drc-windows``, in CI), on which the former script counts 1 window
+where there are 3. No further seed ran on the top, where one seed takes
+about 2.3 hours at two processes.

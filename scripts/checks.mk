@@ -32,7 +32,7 @@ CHECK_SIM_MODELS = $(abspath $(CHECK_CELL_MODELS) tb/cells/ICGx1_ASAP7_75t_R.sv 
         check-cell-mix check-ir check-bus-plan check-latency check-flat-timing check-flat-timing-slice check-coupled-timing \
         check-coupling-screen test-coupling-screen coupled-metrics coupled-grounded \
         check-placed-top check-pin-order pin-order test-checks ir-copies hold-cells test-hold-cells \
-        slice-hold-budget test-slice-hold-budget
+        slice-hold-budget test-slice-hold-budget test-drc-windows
 
 # Fail with a check's own prefix when an input is missing
 define require
@@ -349,3 +349,18 @@ test-slice-hold-budget:
 	  --sdc $(BUDGET_WORK)/cases/bad.sdc > $(BUDGET_WORK)/cases/bad.log 2>&1; then \
 	  echo "slice_hold_budget cases: missing_copy FAIL, the script passed"; exit 1; fi
 	@grep FAIL $(BUDGET_WORK)/cases/bad.log; echo "slice_hold_budget cases: missing_copy PASS, the script failed as it must"
+
+# The deck DRC review's window count on its cases
+DRC_WINDOW_CASES = $(CHECKS)/cases/drc_windows
+
+test-drc-windows:
+	@echo "== drc window count cases"
+	@rm -rf $(DRC_WINDOW_CASES)
+	@$(PYTHON) tests/cases/drc_windows/make_cases.py $(DRC_WINDOW_CASES)
+	@$(PYTHON) scripts/drc_windows.py $(DRC_WINDOW_CASES)/run_a/drc $(DRC_WINDOW_CASES)/run_b/drc \
+	  | tee $(DRC_WINDOW_CASES)/count.log
+	@grep -q '^drc_windows: 3 distinct windows over 2 runs' $(DRC_WINDOW_CASES)/count.log \
+	  && echo "drc_windows cases: shared window PASS" || (echo "drc_windows cases: shared window FAIL"; exit 1)
+	@if $(PYTHON) scripts/drc_windows.py $(DRC_WINDOW_CASES)/run_twins/drc > $(DRC_WINDOW_CASES)/twins.log 2>&1; then \
+	  cat $(DRC_WINDOW_CASES)/twins.log; echo "drc_windows cases: twins FAIL, the count passed"; exit 1; fi
+	@grep FAIL $(DRC_WINDOW_CASES)/twins.log; echo "drc_windows cases: twins PASS, the count failed as it must"

@@ -1,8 +1,9 @@
 #!/usr/bin/env python3
 """Windows of the die that one or more deck DRC runs of signoff covered, and their verdicts.
 
-Each argument is the drc folder of a run. A window is told by the centre of
-its cell layer's extent (layer 1/0, else M1 on 21/0), rounded to 0.1 um.
+Each argument is the drc folder of a run. A window is told by the extent of
+its shapes on each layer, rounded to 0.1 um. The cell layer alone does not
+serve: windows over a RAM hold only the same sliver of a row's end on it.
 """
 
 import glob
@@ -17,14 +18,14 @@ def window_place(path):
     layout = db.Layout()
     layout.read(path)
     top = layout.top_cell()
-    for layer, datatype in ((1, 0), (21, 0)):
-        index = layout.find_layer(layer, datatype)
-        if index is None:
-            continue
+    place = []
+    for index in layout.layer_indexes():
         box = top.dbbox_per_layer(index)
-        if not box.empty():
-            return round(box.center().x, 1), round(box.center().y, 1)
-    return None
+        if box.empty():
+            continue
+        info = layout.get_info(index)
+        place.append((info.layer, info.datatype) + tuple(round(value, 1) for value in (box.left, box.bottom, box.right, box.top)))
+    return tuple(sorted(place)) or None
 
 
 def main():
@@ -49,17 +50,23 @@ def main():
         if status != "pass":
             failed.append(folder)
         places = set()
+        blank = 0
         for path in files:
             place = window_place(path)
             if place is None:
-                empty += 1
+                blank += 1
             else:
                 places.add(place)
+        empty += blank
+        if len(places) + blank < len(files):
+            print(f"drc_windows: FAIL {folder}: {len(files) - blank - len(places)} windows share their shapes' extents"
+                  " with another of the same run, so windows cannot be told apart")
+            return 1
         new = places - seen
         seen |= places
         print(f"drc_windows: {folder}: {len(files)} windows, {len(new)} not in an earlier run, drc {status}")
     print(f"drc_windows: {len(seen)} distinct windows over {len(folders)} runs"
-          + (f", and {empty} without cell or M1 shapes, not told apart" if empty else ""))
+          + (f", and {empty} without shapes, not told apart" if empty else ""))
     if failed:
         print("drc_windows: FAIL drc did not pass in " + ", ".join(failed))
         return 1

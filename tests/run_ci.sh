@@ -47,6 +47,7 @@ step coupling-screen-cases make test-coupling-screen
 step hold-cells-cases make test-hold-cells
 step slice-hold-budget-cases make test-slice-hold-budget
 step scan-si-proof-cases make test-proof-si
+step drc-windows-cases make test-drc-windows
 
 # Specification, bench and mutants at both levels
 step signoff-top-function signoff_step build/ci/signoff_top_function \

@@ -99,14 +99,12 @@ the spine (r10).
 Open and not checked:
 
 - The deck DRC of a sign-off run checks a sample of windows. Release 1.2's
-  whole runs drew 36 of the slice's 168 windows and 342 of the top's 1,710. On release 1.1's slice, 21 further seeds (`make
-  drc-review`, r13) passed and drew 105 of its 168 windows by the review
-  script's count; each late seed added about one window, and few windows
-  over the RAMs come up. The script takes two windows over a RAM whose
-  only cell shapes are the same sliver as one window, so it undercounts:
-  by all their shapes 111 windows were drawn. No further seeds ran on the
-  top (one takes about 2.3 hours at two processes) or on release 1.2's
-  layouts. The other windows have not been checked.
+  whole runs drew 36 of the slice's 168 windows and 342 of the top's 1,710.
+  On release 1.1's slice, 21 further seeds (`make drc-review`, r13) passed
+  and, with the whole run's, drew 111 of its 168 windows; each late seed
+  added about one, and few windows over the RAMs come up. No further seeds
+  ran on the top (one takes about 2.3 hours at two processes) or on release
+  1.2's layouts. The other windows have not been checked.
 - Power recovery by threshold and size was tried at the slice's global
   route and not taken: with the model of switching neighbours it changed
   nothing, and without it the TT workload power fell by 0.1% (r13).
@@ -192,9 +190,9 @@ because the flow writes several gigabytes there.
 ## Tests
 
 The test command is `make ci`. It runs the model's tests, the fault cases of
-six of the project's own checks (the floorplan and layout checks, the
-glitch screen, the hold-cell census, the hold budget script and the SI
-proof), `signoff run --only
+seven of the project's own checks (the floorplan and layout checks, the
+glitch screen, the hold-cell census, the hold budget script, the SI proof
+and the DRC review's window count), `signoff run --only
 lock,design,bench,coverage,mutants` at the top and `--only
 lock,design,coverage,mutants` at the slice, the slice flow through
 placement with its checks, the equivalence proof, and `signoff run --early`
