@@ -18,8 +18,10 @@ SLICE_ORFS = $(ORFS) DESIGN_CONFIG=$(SLICE_FLOW)/config.mk WORK_HOME=$(CURDIR)/$
 SLICE_FLOORPLAN_SCRIPTS = $(addprefix flow/mre_slice/,config.mk floorplan.tcl pins.tcl macros.tcl pdn.tcl) \
                           flow/common/scan_swap.tcl flow/common/check_layout.tcl
 SLICE_PLACE_SCRIPTS = flow/mre_slice/config.mk flow/mre_slice/stitch.tcl flow/mre_slice/place_post.tcl flow/common/scan_stitch.tcl tools/tools.mk \
+                      flow/common/spares.tcl scripts/spare_plan.py \
                       flow/common/timing_report.tcl flow/common/check_layout.tcl scripts/check_floorplan.py
 SLICE_CTS_SCRIPTS = $(addprefix flow/mre_slice/,cts.mk cts_pre.tcl cts_post.tcl ram_drivers.tcl) constraints/mre_slice_flow.sdc flow/common/scan_restitch.tcl \
+                    flow/common/spare_clocks.tcl \
                     flow/common/coupled_repair.tcl $(LAYOUT_CROSSTALK_MODEL_TCL) \
                     $(addprefix flow/common/,macro_clock_detach.tcl macro_clock_attach.tcl macro_clock_report.tcl)
 SLICE_ROUTE_SCRIPTS = flow/mre_slice/route.mk flow/mre_slice/grt_pre.tcl flow/mre_slice/ram_drivers.tcl flow/mre_slice/spacing.tcl flow/common/spacing.tcl flow/common/coupled_repair.tcl $(LAYOUT_CROSSTALK_MODEL_TCL)
@@ -113,6 +115,15 @@ $(SLICE)/place/mre_slice.def: $(SLICE)/floorplan/mre_slice.def $(SLICE_PLACE_SCR
 	@$(PYTHON) $(FLOW_HOME)/util/genElapsedTime.py -d $(SLICE_LOGS) > $(@D)/elapsed.txt
 	@$(PYTHON) flow/common/count_cells.py $@ --slvt-limit 25 | tee $(@D)/counts.txt
 	$(PYTHON) scripts/check_floorplan.py --def $@ --config flow/mre_slice/config.mk
+	@$(call spare_census,$@,$(SLICE)/spares/plan.tsv,mre_slice place,--max-distance $(SLICE_SPARE_DISTANCE))
+
+# Census of the spare cells in a stage's DEF: every one kept, unresized,
+# inputs tied and outputs open, and near every control register
+SLICE_SPARE_DISTANCE = 20
+define spare_census
+	$(PYTHON) scripts/spare_count.py --def $(1) --plan $(2) --stage "$(3)" $(4) > $(dir $(1))spares.txt; \
+	  status=$$?; cat $(dir $(1))spares.txt; exit $$status
+endef
 
 timing-slice:
 	$(call layout_report,$(SLICE_RESULTS)/3_place.odb,$(SLICE)/place/timing.rpt)
@@ -132,6 +143,7 @@ define slice_stage
 	@$(call layout_check,$(2)/mre_slice.odb,$(2),$(4))
 	@$(PYTHON) $(FLOW_HOME)/util/genElapsedTime.py -d $(SLICE_LOGS) > $(2)/elapsed.txt
 	@$(PYTHON) flow/common/count_cells.py $(2)/mre_slice.def --slvt-limit 25 | tee $(2)/counts.txt
+	@$(call spare_census,$(2)/mre_slice.def,$(SLICE)/spares/plan.tsv,mre_slice $(4),--max-distance $(SLICE_SPARE_DISTANCE))
 endef
 SLICE_SDC_func = constraints/mre_slice_func.sdc
 SLICE_SDC_shift = constraints/mre_slice_shift.sdc
@@ -188,6 +200,7 @@ $(SLICE)/final/mre_slice.def: $(SLICE)/route/mre_slice.def
 	@$(PYTHON) $(FLOW_HOME)/util/genElapsedTime.py -d $(SLICE_LOGS) > $(@D)/elapsed.txt
 	@cp $(SLICE_RESULTS)/6_final.def $@
 	@$(PYTHON) flow/common/count_cells.py $@ --slvt-limit 25 | tee $(@D)/counts.txt
+	@$(call spare_census,$@,$(SLICE)/spares/plan.tsv,mre_slice final,--max-distance $(SLICE_SPARE_DISTANCE) --map $(@D)/spare_map.csv)
 
 # Abstract and one timing view per corner, each written in a session with
 # that corner alone, from the functional constraints without the driving
@@ -323,6 +336,7 @@ endef
 
 # Top level, from its own rules
 -include flow/mre_top/rules.mk
+-include flow/eco/rules.mk
 
 # Sign-off of the top's constraints on its synthesized netlist, with the
 # slice's views (CI gives SLICE_VIEW_SOURCE=placed, since it places the

@@ -197,7 +197,7 @@ Test
 it bypasses both reset synchronizers. ``scan_en`` is the shift enable of all
 19 chains and the test enable of every clock gate. Shift runs at 100 MHz on
 both clocks. Every chain inverts, because the scan flop stores its data
-inverted.
+inverted. The spare flops of both levels (``spare_*_flop_*``) are on no chain.
 
 .. list-table::
    :header-rows: 1

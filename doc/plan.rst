@@ -377,7 +377,100 @@ after the floorplan. Each slice has two chains with their own ports, the
 spine's ``clk`` domain has two, and the ``pclk`` domain one. Clock gates are
 ICG cells whose test enable is ``scan_en``. ``scan_en`` is never held at 1 by
 case analysis, because the timer passes no clock edge through an ICG whose
-test enable is held high.
+test enable is held high. The spare flops (see `Spare cells`_) are plain
+flops on no chain, so they are not tested by scan until an ECO puts one to
+use.
+
+Spare cells
+-----------
+
+Both levels carry spare cells from release 1.3 on, so that a late fix costs
+metal masks and not a new base. The spares sit in clusters, and every
+cluster holds the same mix. The mix follows what a fix to the control logic
+needs: the arbiter's enables and counters, the APB block's decode and
+registers, and the residue, credit and pointer logic of the slice. Such a fix
+adds a register bit with its load enable and reset, a decode term, a gate in
+an enable or a counter's carry, or a repeater on a longer wire.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - Slice cluster
+     - Top cluster
+     - Use
+   * - NAND, NOR
+     - ``NAND2x1``, ``NOR2x1``
+     - 3, 2
+     - 3, 2
+     - decode terms, enables
+   * - Inverter
+     - ``INVx1``
+     - 2
+     - 3
+     - polarity, the select of a multiplexer
+   * - Buffer, strong buffer
+     - ``BUFx2``, ``BUFx6f``
+     - 1, 1
+     - 1, 1
+     - repeaters on new wires, a fanout
+   * - AOI, OAI
+     - ``AOI21x1``, ``OAI21x1``
+     - 1, 1
+     - 2, 2
+     - set and clear terms, a gate in a cone
+   * - Multiplexer
+     - ``AO22x1``
+     - 1
+     - 2
+     - a load-enabled register bit, with an inverter for the select
+   * - XOR
+     - ``XOR2x2``
+     - 1
+     - 1
+     - a counter bit, a parity or a compare
+   * - Flop
+     - ``DFFHQNx1``
+     - 2
+     - 3
+     - a register bit
+   * - Tie high, tie low
+     - ``TIEHIx1``, ``TIELOx1``
+     - 1, 1
+     - 1, 1
+     - constants
+
+The top's clusters hold more flops and multiplexers than the slice's,
+because the registers that a chip team most often adds after tape-out are
+control and status bits at the spine.
+
+Spares are inserted after global placement (``flow/common/spares.tcl``,
+placed by ``scripts/spare_plan.py``). A grid is laid over the level, 4 x 5
+bins over the slice's core and 2 x 8 bins over the spine, and each bin that
+holds 30 or more cells gets one cluster at the centre of its cells, where
+control registers (those of 32 bits or fewer) count eight times. Four more
+clusters go to the centres of the control registers alone, so the spares are
+densest where the control logic sits. A cluster that falls into a macro, a
+fence or the keep-out moves to the nearest free edge, and clusters stay at
+least 8 um apart. The result is 19 clusters of 17 cells in the slice (323
+spares, 2.1% of its cells) and 17 clusters of 22 cells at the top (374
+spares, 2.2%), within the 1.5% to 4% that the team allows.
+
+Every spare input is tied low through the cluster's own ``TIELOx1`` cells,
+each tying at most eight inputs, and every output is left open. Gates and
+ties are dont_touch, so repair, resizing and buffer removal keep them. The
+flops are not dont_touch, because each one is clocked from the clock leaf of
+its nearest register once the tree is built (``flow/common/spare_clocks.tcl``).
+The tree builder therefore never sees them, and an ECO that uses a spare flop
+leaves the tree as it is. An unused spare flop holds its tied data input, and
+its output is open.
+
+Every control register must have a spare of each kind within 20 um in the
+slice and 50 um at the top. ``scripts/spare_count.py`` checks this after
+each stage from placement to the final database, together with the count,
+the cell and the ties of every spare, and the stage fails if one spare is
+lost, resized or connected. It also writes the spare map of the hand-off.
 
 Floorplan
 ---------

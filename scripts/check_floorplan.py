@@ -223,8 +223,15 @@ def check_pins(check, design, die, boxes, macros):
 
 
 def check_scan(check, design):
-    flops = {name: entry[0] for name, entry in design["components"].items() if re.match(r"^(DFF|SDF|ASYNC)", entry[0])}
+    flops = {name: entry[0] for name, entry in design["components"].items()
+             if re.match(r"^(DFF|SDF|ASYNC)", entry[0]) and not name.startswith("spare_")}
+    spares = {name: entry[0] for name, entry in design["components"].items()
+              if re.match(r"^(DFF|SDF|ASYNC)", entry[0]) and name.startswith("spare_")}
     plain = sorted(name for name, master in flops.items() if not master.startswith("SDF"))
+    scanned = sorted(name for name, master in spares.items() if master.startswith("SDF"))
+    check.result("spare flops", not scanned,
+                 f"{len(spares)} spare flops, kept off the chains" if not scanned else
+                 f"{len(scanned)} spare flops are scan flops, first {scanned[0]}")
     check.result("scan flops", bool(flops) and not plain,
                  f"{len(flops)} flops, {len(plain)} not scan flops" + (f", first {plain[0]}" if plain else ""))
     nets = design["nets"]

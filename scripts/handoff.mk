@@ -99,8 +99,8 @@ define handoff_top_view
 endef
 
 # Abstract of the top with a supply port at each bump
-$(HANDOFF)/mre_top.lef: $(HANDOFF_WORK)/mre_top_abstract.lef signoff/mre_top.toml scripts/bump_pins.py
-	@$(PYTHON) scripts/bump_pins.py $< --toml signoff/mre_top.toml --block-layers M8 --out $@
+$(HANDOFF)/mre_top.lef: $(HANDOFF_WORK)/mre_top_abstract.lef signoff/mre_top.common.toml scripts/bump_pins.py
+	@$(PYTHON) scripts/bump_pins.py $< --toml signoff/mre_top.common.toml --block-layers M8 --out $@
 
 # Constraints of each level and mode as the timer resolves them on the
 # final netlist with all three corners, then read back on their own

@@ -57,10 +57,11 @@ class Level:
         self.blocks = {name for name, master in self.masters.items() if master in modules}
         self.block_directions = {}
 
-        # Repeaters and their one input and output
+        # Repeaters and their one input and output; spare cells are no
+        # repeaters, since their inputs are tied and their outputs open
         self.repeater_nets = {}
         for name, master in self.masters.items():
-            if not (netlist.REPEATER.match(master) or name.startswith("hold")):
+            if not (netlist.REPEATER.match(master) or name.startswith("hold")) or name.startswith("spare_"):
                 continue
             pins = self.graph.pins[name]
             directions = cells[master]["pins"]

@@ -14,8 +14,20 @@ set file [open $out/check_setup.rpt]
 set text [read $file]
 close $file
 
-# Before the stitch the flops' scan inputs are open, and only those may stay untimed
+# Spare flops wait for the clock tree before their clocks are connected
 set lines [split $text \n]
+if {$stage in {floorplan place}} {
+  set spare_clocks [lsearch -all -inline -regexp $lines {^\s+spare_\S+/CLK$}]
+  set lines [lsearch -all -inline -not -regexp $lines {^\s+spare_\S+/CLK$}]
+  set unclocked [lsearch -regexp $lines {unclocked register/latch pins}]
+  if {[llength $spare_clocks] && $unclocked >= 0 && ![regexp {^\s+\S} [lindex $lines [expr {$unclocked + 1}]]]} {
+    set lines [lreplace $lines $unclocked $unclocked]
+    puts "check_layout: [llength $spare_clocks] spare flops wait for the clock tree"
+  }
+  set text [join $lines \n]
+}
+
+# Before the stitch the flops' scan inputs are open, and only those may stay untimed
 set warnings [lsearch -all -inline -regexp $lines {^Warning}]
 set items [lsearch -all -inline -regexp $lines {^\s+\S}]
 set open_scan [lsearch -all -inline -regexp $items {/SI$}]

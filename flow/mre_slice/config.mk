@@ -52,6 +52,20 @@ export POST_GLOBAL_PLACE_TCL = $(SLICE_FLOW)/place_post.tcl
 export PLACE_DENSITY = 0.5
 export COMMON_FLOW
 
+# Spares after global placement: clusters of 17 cells, one in each bin of a
+# 4 x 5 grid that holds logic and four more at the control registers
+# (doc/plan.rst, section Spare cells)
+export SPARE_DIR = $(REPO)/build/mre_slice/spares
+export SPARE_PLAN = $(REPO)/scripts/spare_plan.py
+export SPARE_GRID = 4 5
+export SPARE_EXTRA = 4
+export SPARE_CLOCK = clk
+export SPARE_MIX = NAND2x1_ASAP7_75t_R:nand:3 NOR2x1_ASAP7_75t_R:nor:2 INVx1_ASAP7_75t_R:inverter:2 \
+                   BUFx2_ASAP7_75t_R:buffer:1 BUFx6f_ASAP7_75t_R:strong_buffer:1 AOI21x1_ASAP7_75t_R:aoi:1 \
+                   OAI21x1_ASAP7_75t_R:oai:1 AO22x1_ASAP7_75t_R:mux:1 XOR2x2_ASAP7_75t_R:xor:1 \
+                   DFFHQNx1_ASAP7_75t_R:flop:2 TIEHIx1_ASAP7_75t_R:tie_high:1 TIELOx1_ASAP7_75t_R:tie_low:1
+export PYTHON ?= python3
+
 # Corners for repair: SS for setup and hold, FF for hold
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)

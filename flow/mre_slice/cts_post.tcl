@@ -1,5 +1,8 @@
 # Slice clock tree, after the build
 
+# Clock the spare flops from their nearest leaves
+source $::env(COMMON_FLOW)/spare_clocks.tcl
+
 # Read the constraints again, so that port budgets count from the tree's
 # mean arrival
 set ::clock_tree_built 1

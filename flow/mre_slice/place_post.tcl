@@ -10,3 +10,6 @@ foreach blockage [[ord::get_db_block] getBlockages] {
   }
 }
 puts "place_post: $removed partial placement blockages removed"
+
+# Add the spare cells
+source $::env(COMMON_FLOW)/spares.tcl

@@ -53,6 +53,24 @@ export COMMON_FLOW = $(TOP_ROOT)/flow/common
 export PRE_RESIZE_TCL = $(TOP_FLOW_DIR)/resize.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/repair.tcl
 export PLACE_DENSITY = 0.55
+
+# Spares after global placement: clusters of 22 cells, one in each bin of a
+# 2 x 8 grid over the spine that holds logic and four more at the control
+# registers (doc/plan.rst, section Spare cells)
+export POST_GLOBAL_PLACE_TCL = $(COMMON_FLOW)/spares.tcl
+export SPARE_DIR = $(TOP_BUILD)/spares
+export SPARE_PLAN = $(TOP_ROOT)/scripts/spare_plan.py
+export SPARE_GRID = 2 8
+export SPARE_EXTRA = 4
+export SPARE_CLOCK = clk
+export SPARE_MIX = NAND2x1_ASAP7_75t_R:nand:3 NOR2x1_ASAP7_75t_R:nor:2 INVx1_ASAP7_75t_R:inverter:3 \
+                   BUFx2_ASAP7_75t_R:buffer:1 BUFx6f_ASAP7_75t_R:strong_buffer:1 AOI21x1_ASAP7_75t_R:aoi:2 \
+                   OAI21x1_ASAP7_75t_R:oai:2 AO22x1_ASAP7_75t_R:mux:2 XOR2x2_ASAP7_75t_R:xor:1 \
+                   DFFHQNx1_ASAP7_75t_R:flop:3 TIEHIx1_ASAP7_75t_R:tie_high:1 TIELOx1_ASAP7_75t_R:tie_low:1
+ifeq ($(words $(TOP_SLICE_SIZE)),2)
+export SPARE_REGION := $(shell echo $(TOP_SLICE_SIZE) | awk '{ print 6 + $$1, 0, 6 + $$1 + 60, 8 + 4 * $$2 + 3 * 4 + 14 }')
+endif
+export PYTHON ?= python3
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT = 100

@@ -5,6 +5,7 @@ set out $::env(REPORT_DIR)
 
 # Read the placed top, the SS libraries and the slice's timing view
 read_db $::env(DB)
+write_def $::env(REPORT_DIR)/mre_top.def
 foreach lib [concat $::env(LIB_FILES)] {
   read_liberty $lib
 }

@@ -7,6 +7,7 @@ TOP_LOGS = $(TOP)/orfs/logs/asap7/mre_top/base
 TOP_SCRIPTS = $(addprefix flow/mre_top/,config.mk floorplan.tcl pins.tcl tapcell.tcl pdn.tcl stitch.tcl resize.tcl repair.tcl) \
               flow/common/scan_swap.tcl tools/tools.mk $(LAYOUT_BUS_ROUTING_TCL)
 TOP_CTS_SCRIPTS = $(addprefix flow/mre_top/,cts.mk cts_pre.tcl cts_post.tcl clock_report.tcl) constraints/mre_top_flow.sdc flow/common/scan_restitch.tcl \
+                  flow/common/spare_clocks.tcl \
                   $(LAYOUT_CTS_SETTINGS_TCL) $(LAYOUT_HOLD_REPAIR_TCL) flow/common/coupled_repair.tcl \
                   $(LAYOUT_CROSSTALK_MODEL_TCL)
 TOP_ROUTE_SCRIPTS = flow/mre_top/route.mk flow/mre_top/final_pre.tcl flow/mre_top/grt_pre.tcl flow/common/coupled_repair.tcl \
@@ -159,7 +160,7 @@ $(TOP_RESULTS)/2_floorplan.odb: $(TOP)/synth/mre_top.v $(TOP_SCRIPTS) constraint
 # then placed timing at SS in both modes
 place-top: $(TOP)/place/func/summary.txt
 
-$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb $(TOP_SCRIPTS)
+$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb $(TOP_SCRIPTS) flow/common/spares.tcl scripts/spare_plan.py
 	@echo "== place mre_top"
 	@mkdir -p $(TOP)/place
 	$(TOP_ORFS) do-place > $(TOP)/place/orfs.log 2>&1 || (tail -30 $(TOP)/place/orfs.log; exit 1)
@@ -167,6 +168,7 @@ $(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb $(TOP_SCRIPTS)
 $(TOP)/place/func/summary.txt: $(TOP_RESULTS)/3_place.odb flow/mre_top/report.tcl $(TOP_SDC)
 	$(call top_report,func)
 	$(call top_report,shift)
+	@$(call spare_census,$(TOP)/place/func/mre_top.def,$(TOP)/spares/plan.tsv,mre_top place,--max-distance $(TOP_SPARE_DISTANCE))
 
 timing-top:
 	$(call top_report,func)
@@ -207,7 +209,9 @@ define top_stage
 	@$(call top_check,$(2)/mre_top.odb,$(2),$(4))
 	@$(PYTHON) $(FLOW_HOME)/util/genElapsedTime.py -d $(TOP_LOGS) > $(2)/elapsed.txt
 	@grep -h '^stage_report: cells' $(2)/timing_func_ss.rpt.log | tee $(2)/counts.txt
+	@$(call spare_census,$(2)/mre_top.def,$(TOP)/spares/plan.tsv,mre_top $(4),--max-distance $(TOP_SPARE_DISTANCE))
 endef
+TOP_SPARE_DISTANCE = 50
 
 # Layout checks: constraints, slices, supplies, legality
 top_check = TIMING_LIBS="$(SYNTH_LIBS) $(TOP_SLICE)/mre_slice_ss.lib" LAYOUT=$(1) TIMING_SDC=constraints/mre_top_func.sdc \
@@ -286,6 +290,7 @@ $(TOP)/final/mre_top.def: $(TOP)/eco/mre_top.def
 	@$(PYTHON) $(FLOW_HOME)/util/genElapsedTime.py -d $(TOP_LOGS) > $(@D)/elapsed.txt
 	@grep -h '^stage_report: cells' $(@D)/timing_func_ss.rpt.log | tee $(@D)/counts.txt
 	@cp $(TOP_RESULTS)/6_final.def $@
+	@$(call spare_census,$@,$(TOP)/spares/plan.tsv,mre_top final,--max-distance $(TOP_SPARE_DISTANCE) --map $(@D)/spare_map.csv)
 
 # Picture of the routed top
 picture-top: $(TOP)/pictures/mre_top.png
@@ -350,7 +355,7 @@ endef
 # Check that the sign-off configuration feeds each rail at the bumps that
 # stand on its M9 straps; without the check, print the list
 bumps-top: $(TOP)/final/mre_top.def
-	$(PYTHON) flow/mre_top/bump_sites.py $< --check signoff/mre_top.toml
+	$(PYTHON) flow/mre_top/bump_sites.py $< --check signoff/mre_top.common.toml
 
 # Whole sign-off of the top. It reads the slice's views and GDS where the
 # slice flow leaves them, and takes the better part of an hour.

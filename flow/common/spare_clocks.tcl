@@ -1,0 +1,68 @@
+# Spare flop clocks
+
+# Hang each spare flop on the clock leaf nearest to it, once the tree is
+# built. The tree builder never sees them, so the spares leave the tree as
+# it would be without them, and an ECO that uses a spare flop leaves the
+# tree alone.
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set root [[$block findBTerm $::env(SPARE_CLOCK)] getNet]
+
+# Gather the leaves of the tree: nets below the root through buffers and
+# inverters alone, which clock at least one register
+set leaves {}
+set front [list $root]
+set seen [dict create [$root getName] 1]
+while {[llength $front]} {
+  set next {}
+  foreach net $front {
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[$iterm isInputSignal] && [regexp {^(BUF|CKINV|INV)} $master]} {
+        foreach output [$inst getITerms] {
+          set out [$output getNet]
+          if {[$output isOutputSignal] && $out ne "NULL" && ![dict exists $seen [$out getName]]} {
+            dict set seen [$out getName] 1
+            lappend next $out
+          }
+        }
+      } elseif {[[$iterm getMTerm] getName] eq "CLK" && [regexp {^(DFF|SDF)} $master] && ![string match spare_* [$inst getName]]} {
+        lappend sinks {*}[$inst getLocation]
+      }
+    }
+    if {[llength $sinks]} {
+      lappend leaves [list $net $sinks]
+    }
+  }
+  set front $next
+}
+if {![llength $leaves]} { error "spare clocks: no clock leaf below [$root getName]" }
+
+# Connect each spare flop to the leaf of the nearest register
+set count 0
+set farthest 0.0
+foreach inst [$block getInsts] {
+  if {![string match spare_*_flop_* [$inst getName]]} continue
+  set clock [$inst findITerm CLK]
+  if {[$clock getNet] ne "NULL"} continue
+  lassign [$inst getLocation] x y
+  set best ""
+  set best_distance 1e30
+  foreach leaf $leaves {
+    lassign $leaf net sinks
+    foreach {sink_x sink_y} $sinks {
+      set distance [expr {hypot($x - $sink_x, $y - $sink_y)}]
+      if {$distance < $best_distance} {
+        set best $net
+        set best_distance $distance
+      }
+    }
+  }
+  $clock connect $best
+  set farthest [expr {max($farthest, $best_distance / $units)}]
+  incr count
+}
+puts [format "spare clocks: %d spare flops on %d clock leaves, the farthest %.1f um from a register of its leaf" \
+  $count [llength $leaves] $farthest]
