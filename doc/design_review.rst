@@ -3,10 +3,10 @@ Design review
 
 The plan was reviewed against the requirements before design work began, in
 three passes: ordinary operation, then limits, errors and mode changes, then
-budgets. A second pass on the plan added cases 11 to 13. Each row gives the
-failing case, its severity, the fix or the reason for none, and the test or
-run that covers it. A covering item marked "routed" needs a routed database
-and is not built yet.
+budgets. A second pass on the plan added cases 11 to 13, and case 14 came
+after the RTL freeze. Each row gives the failing case, its severity, the fix
+or the reason for none, and the test or run that covers it. A covering item
+marked "routed" needs a routed database and is not built yet.
 
 .. list-table::
    :header-rows: 1
@@ -122,6 +122,26 @@ and is not built yet.
      - Lookups and table write-backs have fixed, separate cycles of the
        slot, the same in every slice.
      - Bench runs ``corereset`` and ``table``
+   * - 14
+     - A downstream link that fails stops returning credit on
+       ``egrN_credit`` under a multicast stream that names egress N. N's
+       buffer fills and N stops granting, so the heads that name N wait for
+       ever and their ingresses stall for all eight egresses. Rewriting the
+       group table helps only cells not yet queued.
+     - high
+     - ``EGRESS_DROP``: while bit N is set, egress N grants in every slot
+       that unicast leaves it, whatever its buffer space, takes no credit
+       for the grant and discards the copy whole with ``xbo_valid`` low,
+       and the ingress clears N from its residue as usual. The setting is
+       sampled in the grant cycle and travels with the grant, so it changes
+       only at a slot boundary. This case is the reason for changing the
+       frozen RTL, as a metal-only ECO of release 1.3's top (release 1.4).
+       The slice does not change.
+     - Bench run ``dropstall`` (egress N stops returning credit under a
+       multicast stream that names N; release 1.3's RTL stalls on it, and
+       with the drop it recovers), and runs ``dropmid``, ``dropunicast``,
+       ``dropall`` and ``dropregs``; model tests of the stall, the drain
+       with the drop, the clear and the credit count after it
 
 Results on the routed design
 ----------------------------

@@ -192,20 +192,21 @@ credits, so a downstream buffer can hold at most 255 beats.
 Copies of the cells of one ingress reach each egress in the order in which
 the cells entered. Copies from different ingresses have no fixed order.
 
-Every cell is copied to exactly the egresses in its bitmap, once each. Its
-copies are not corrupted: a single error in its payload or bitmap is
-corrected, and a cell with an uncorrectable error has no copy.
+Every cell is copied to exactly the egresses in its bitmap, once each, except
+that a dropped egress discards its copy (see `Egress drop`_). Its copies are
+not corrupted: a single error in its payload or bitmap is corrected, and a
+cell with an uncorrectable error has no copy.
 
 Scheduling
 ----------
 
 A slot is four cycles. In each slot, every egress that is not held by unicast
-and has room for a copy grants one ingress whose head cell has that egress in
-its residue. The head leaves its queue once all its egresses are granted.
-Heads that have waited longer are served first, and heads that became head in
-the same slot are taken in a rotating order. A head waits at most eight slots
-while its egresses are neither held nor full, and every head is served while
-its egresses keep granting.
+and either has room for a copy or is dropped grants one ingress whose head
+cell has that egress in its residue. The head leaves its queue once all its
+egresses are granted. Heads that have waited longer are served first, and
+heads that became head in the same slot are taken in a rotating order. A head
+waits at most eight slots while its egresses are neither held nor full, and
+every head is served while its egresses keep granting.
 
 Unicast hold
 ------------
@@ -213,6 +214,49 @@ Unicast hold
 ``uc_sof`` is high for one cycle in every slot. ``uc_hold`` is sampled at the
 end of that cycle, and a 1 in bit N keeps egress N from granting any multicast
 copy in the next slot. A copy already granted is not affected.
+
+Egress drop
+-----------
+
+``EGRESS_DROP`` is added in release 1.4, as a metal-only change of release
+1.3's top. In earlier releases nothing decodes its address, and an access to
+it ends with ``pslverr``.
+
+``EGRESS_DROP`` is 0 after a core reset, and while it stays 0 the engine
+behaves as the rest of this document describes, cycle for cycle. It is meant
+for a downstream link that fails and stops returning credit on
+``egrN_credit``. Egress N's copy buffer inside the engine then fills and N
+stops granting, so every head with N in its residue waits for ever and stalls
+its ingress for all eight egresses. Rewriting the group table helps only cells
+not yet queued.
+
+While bit N is 1, egress N is dropped. It grants in every slot in which it is
+not held by unicast, whatever its buffer space, and discards each copy that it
+grants. The grant reaches the ingress as usual, so N leaves the head's residue
+and the head leaves its queue once its other egresses are granted. A discarded
+copy is discarded whole: ``egrN_valid`` stays low for it, it takes no space in
+the copy buffer, and it needs no credit. The crossbar still drives the copy's
+data on ``xbo_beat`` to slice N for its four cycles, with ``xbo_valid`` low,
+and the slice ignores beats without valid. Copies granted before the bit was
+set are delivered as usual, so those in the copy buffer wait there until the
+link returns credit.
+
+The drop setting is sampled in the cycle in which the egresses decide their
+grants, once a slot, and travels with the grants through the crossbar. A
+change therefore takes effect at the next slot's grants and never cuts a copy.
+When you clear bit N, egress N again grants only while its copy buffer has
+room, from the next slot on. The engine's count of free beats in that buffer
+is then exact with no action from you: it equals the buffer's free beats as
+shown by the credits returned so far, because the discarded copies took
+neither space nor credit and every credit returned while N was dropped was
+still counted.
+
+The bounds of `Scheduling`_ hold with dropped egresses counted as never full.
+A head waits at most eight slots while each of its egresses is not held and is
+either dropped or not full. Under saturation the fill target (at least 95% of
+the egress cycles carry a beat, the figure ``bench_egress_fill_pct``) is
+counted over the egresses that are not dropped. A dropped egress delivers
+nothing.
 
 Resets
 ------
@@ -226,12 +270,12 @@ Resets
    * - ``rst_n`` alone
      - The core clears its queues, buffers, credit counts and error counters,
        returns no credit, takes no ingress beat, sends no egress beat, and
-       counts no egress credit. ``core_rst_n`` is low. An APB access ends with
-       ``pslverr``. The APB block keeps its state. Group tables and cell
-       store contents survive. The ports stop one cycle after
-       ``core_rst_n`` falls, so a last egress beat or ingress credit can
-       still appear in the first cycle in which it is low; the port logic,
-       which resets with ``core_rst_n``, drops it
+       counts no egress credit. ``EGRESS_DROP`` is cleared. ``core_rst_n``
+       is low. An APB access ends with ``pslverr``. The APB block keeps its
+       state. Group tables and cell store contents survive. The ports stop
+       one cycle after ``core_rst_n`` falls, so a last egress beat or
+       ingress credit can still appear in the first cycle in which it is
+       low; the port logic, which resets with ``core_rst_n``, drops it
      - ``core_rst_n`` rises at the third ``clk`` edge after the one that
        first samples ``rst_n`` high (a two-stage synchronizer, the
        distribution register and the output register), and the ingress
@@ -242,7 +286,7 @@ Resets
        entering reset takes two ``pclk`` edges: an access whose setup phase
        starts in the first cycle after ``presetn`` falls ends with
        ``pslverr`` but can still be carried out. The core keeps switching
-       cells
+       cells, and ``EGRESS_DROP`` keeps its value
      - The APB block leaves reset at the ``pclk`` edge after the one that
        first samples ``presetn`` high. An access whose access phase starts
        at that edge or later is served, so one whose setup phase starts at
@@ -265,8 +309,9 @@ starts up to four ``pclk`` cycles after ``rst_n`` is sampled high can still
 end with ``pslverr``; such an access has no effect. A request that the core
 finds raised when it leaves reset is answered with an error and not carried
 out, so even a reset too short for the APB block to see ends the cut access
-with ``pslverr``. An access cut by ``presetn`` is lost. Its table write, if the core had
-taken it, still lands in all eight tables. A new access after ``presetn``
+with ``pslverr``. An access cut by ``presetn`` is lost. Its write, if the
+core had taken it, still lands: a table write in all eight tables, and an
+``EGRESS_DROP`` write in the register. A new access after ``presetn``
 waits until the core has finished the cut one.
 
 APB
@@ -293,6 +338,10 @@ Registers are 32 bits wide at word addresses. Bits not listed read as 0.
      - ``ID``
      - RO
      - 0x4D524501
+   * - 0x0004
+     - ``EGRESS_DROP``
+     - RW
+     - bits 7:0, bit N drops egress N (see `Egress drop`_)
    * - 0x0100 + 4S
      - ``ERR_INJECT[S]``
      - WO, reads 0
@@ -350,6 +399,12 @@ Requests that meet
      - As under `Resets`_
    * - An egress credit in the last reset cycle
      - Not counted
+   * - An ``EGRESS_DROP`` write and a slot's grants
+     - The core writes the register before it acknowledges the access, so a
+       slot whose grants are decided after the write's ``pready`` uses the
+       new setting, and one whose grants were decided before the access's
+       setup phase uses the old one. Every copy is discarded or delivered
+       whole
 
 Scan
 ----

@@ -55,14 +55,15 @@ Units
    * - ``mre_arbiter``
      - top
      - Request station, eight egress arbiters in one shared order, unicast
-       hold, egress credit counters, grant register
+       hold, egress credit counters, grant and discard registers
    * - ``mre_crossbar``
      - top
      - Eight 128-bit 8:1 multiplexers between the input and output stations
    * - ``mre_csr``
      - top
      - APB slave on ``pclk``, the crossing to ``clk``, the register bus to the
-       slices, error counter and table read-back
+       slices, error counter and table read-back, the ``EGRESS_DROP``
+       register
    * - ``mre_reset``
      - top
      - Reset synchronizers of both domains and the fixed-latency core reset
@@ -177,8 +178,10 @@ does no slot-aligned work before its first ``slot_start``.
    * - 2
      - Beat 1 leaves. The read cell is corrected into the next-cell register.
        The ingress commits a cell
-     - Grant register G is loaded and drives ``arb_gnt``. Beat 0 is in the
-       crossbar input station XI and passes the crossbar under G
+     - Grant register G is loaded and drives ``arb_gnt``, and the discard
+       register ``u_arbiter.discard_q`` takes ``EGRESS_DROP`` beside it.
+       Beat 0 is in the crossbar input station XI and passes the crossbar
+       under G, with its valid cleared at a discarding egress
    * - 3
      - Grant input GP is loaded. R, the head register and the queue pointers
        are updated from it at the end of the cycle
@@ -303,11 +306,12 @@ Arbitration
 -----------
 
 In each slot, each egress grants one ingress if it is not held by unicast, its
-credit counter shows at least four free beats, and some head requests it.
-Every arbiter searches the same shared order of the eight ingresses, so all
-egresses start at the same ingress, and a head that wins all its requested
-egresses leaves at once. A head waits at most eight slots while unicast
-leaves its egresses free and credits are available.
+credit counter shows at least four free beats or it is dropped
+(``EGRESS_DROP``), and some head requests it. Every arbiter searches the same
+shared order of the eight ingresses, so all egresses start at the same
+ingress, and a head that wins all its requested egresses leaves at once. A
+head waits at most eight slots while unicast leaves its egresses free and
+credits are available or the egresses are dropped.
 
 The shared order ranks the ingresses by how long their head has waited. At
 the end of cycle 2 of each slot, every ingress whose head left in the slot
@@ -334,10 +338,11 @@ the buffer through the output register when the downstream credit counter is
 not zero, and its leaving sends one ``arb_credit`` pulse.
 
 The spine's credit counter for each egress starts at ``EGRESS_DEPTH``, loses
-four at each grant and gains one for each ``arb_credit`` pulse, which it
-registers once. With the timeline above, a copy granted at the end of cycle
-1 returns its first credit to the counter six cycles later and its fourth
-nine cycles later, in time for the decision two slots on. The reference
+four at each grant that is not discarded and gains one for each
+``arb_credit`` pulse, which it registers once. With the timeline above, a
+copy granted at the end of cycle 1 returns its first credit to the counter
+six cycles later and its fourth nine cycles later, in time for the decision
+two slots on. The reference
 model gives 100% fill from 10 beats on and 66% at 8 and 9 beats, and one
 more register on the copy path or the credit return raises the minimum to 11.
 The next-cell register is read only while it is empty.
