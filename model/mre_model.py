@@ -82,7 +82,7 @@ class Config:
 class Cell:
     __slots__ = ("ingress", "seq", "gid", "payload_error", "bitmap_error",
                  "gap", "bitmap", "address", "pairs_written", "head_slot",
-                 "leave_slot", "copies")
+                 "leave_slot", "copies", "dropped")
 
     def __init__(self, ingress, seq, gid, payload_error=0, bitmap_error=0,
                  gap=0):
@@ -98,6 +98,7 @@ class Cell:
         self.head_slot = None
         self.leave_slot = None
         self.copies = []
+        self.dropped = []
 
     @property
     def uncorrectable(self):
@@ -120,6 +121,8 @@ class Workload:
     downstream_interval: list = field(default_factory=lambda: [1] * PORTS)
     downstream_credits: int = DOWNSTREAM_CREDITS
     hold: object = None
+    drop: object = None
+    link_down: dict = field(default_factory=dict)
 
 
 @dataclass
@@ -130,6 +133,7 @@ class Result:
     cells: list = field(default_factory=list)
     copies: list = field(default_factory=list)
     grants: dict = field(default_factory=dict)
+    discards: dict = field(default_factory=dict)
     beats_by_slot: list = field(default_factory=list)
     violations: list = field(default_factory=list)
     credit_stalls: int = 0
@@ -208,8 +212,10 @@ class Engine:
         # Spine
         self.request = [0] * PORTS
         self.grant = [None] * PORTS
+        self.discard = 0
         self.xbi_count = sides.count("xbi")
         self.grant_history = [[None] * PORTS for _ in range(self.xbi_count)]
+        self.discard_history = [0] * self.xbi_count
         self.counter = [self.depth] * PORTS
         self.unwritten = [0] * PORTS
         self.precedence = {(i, j): True for i in ports for j in ports
@@ -240,6 +246,14 @@ class Engine:
 
     def update_residue(self, residue, won):
         return residue & ~won
+
+    def charge_grant(self, egress, dropped):
+        if not dropped:
+            self.take_credit(egress)
+            self.unwritten[egress] += CELL_BEATS
+
+    def discards_copy(self, egress, discard):
+        return discard >> egress & 1
 
     def violate(self, text):
         self.result.violations.append(f"cycle {self.t}: {text}")
@@ -290,7 +304,9 @@ class Engine:
             interval = self.workload.downstream_interval[e]
             pulse = 0
             last = self.down_last[e]
-            if self.down_owed[e] and (last is None or t - last >= interval):
+            down = self.workload.link_down.get(e, ())
+            if self.down_owed[e] and slot not in down \
+                    and (last is None or t - last >= interval):
                 pulse = 1
                 self.down_owed[e] -= 1
                 self.down_last[e] = t
@@ -327,6 +343,7 @@ class Engine:
 
         # Cross the beats under G
         select = self.grant_history[self.xbi_count - 1]
+        discard = self.discard_history[self.xbi_count - 1]
         inputs = self.xbi_stations[-1]
         crossed = [None] * PORTS
         for e in ports:
@@ -335,6 +352,8 @@ class Engine:
                 crossed[e] = inputs[source]
                 if crossed[e] is None:
                     self.violate(f"egress {e} selects an idle ingress")
+                if self.discards_copy(e, discard):
+                    crossed[e] = None
         self.xbo_stations = [crossed] + self.xbo_stations[:-1]
         self.xbi_stations = [list(self.xbi_q)] + self.xbi_stations[:-1]
 
@@ -347,6 +366,7 @@ class Engine:
         new_grant = None
         if cycle == LOAD_CYCLE["G"]:
             new_grant = [None] * PORTS
+            drop = self.workload.drop(slot) if self.workload.drop else 0
             for e in ports:
                 requesters = 0
                 for i in ports:
@@ -357,12 +377,13 @@ class Engine:
                 if self.hold_q >> e & 1:
                     result.held_requests += 1
                     continue
-                if self.counter[e] < CELL_BEATS:
+                if self.counter[e] < CELL_BEATS and not drop >> e & 1:
                     result.credit_stalls += 1
                     continue
                 new_grant[e] = self.pick(requesters)
             result.grants[slot] = {e: i for e, i in enumerate(new_grant)
                                    if i is not None}
+            result.discards[slot] = drop
             if self.trace is not None:
                 self.trace.extend(("grant", e, i, t) for e, i
                                   in result.grants[slot].items())
@@ -449,14 +470,19 @@ class Engine:
             if pulses[i] and self.trace is not None:
                 self.trace.append(("ingress credit", i, None, t))
 
-        # Load G and the spine counters
+        # Load G, the discard register and the spine counters
         if new_grant is not None:
             for e, i in enumerate(new_grant):
-                if i is not None:
-                    self.take_credit(e)
-                    self.unwritten[e] += CELL_BEATS
+                if i is None:
+                    continue
+                dropped = drop >> e & 1
+                if dropped:
+                    self.head[i].dropped.append(e)
+                self.charge_grant(e, dropped)
             self.grant = new_grant
+            self.discard = drop
         self.grant_history = [list(self.grant)] + self.grant_history[:-1]
+        self.discard_history = [self.discard] + self.discard_history[:-1]
         for e in ports:
             self.counter[e] += returned[e]
             # Check the credit balance
@@ -607,11 +633,12 @@ def check(result):
         sent[cell.ingress] += 1
         corrected[cell.ingress] += cell.corrected
         uncorrectable[cell.ingress] += cell.uncorrectable
-        got = sorted(copies_of.get(id(cell), []))
+        got = sorted(copies_of.get(id(cell), []) + cell.dropped)
         bitmap = 0 if cell.uncorrectable else table.get(cell.gid, 0)
         want = [e for e in range(PORTS) if bitmap >> e & 1]
         if got != want:
-            failures.append(f"{cell} copied to {got}, bitmap gives {want}")
+            failures.append(f"{cell} copied or dropped to {got}, bitmap "
+                            f"gives {want}")
         if cell.leave_slot is None:
             failures.append(f"{cell} never left its queue")
     for i in range(PORTS):

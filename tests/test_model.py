@@ -171,6 +171,147 @@ def test_half_rate_egress_starves_plain_pointer():
     assert min(served[model.SHARED_ORDER]) > 0
 
 
+# Egress drop
+
+FAILED = 3
+FOREVER = 10 ** 9
+
+
+def failed_link(down, drop=None, seed=11, cells_per_ingress=120):
+    workload = model.random_multicast(seed, cells_per_ingress, idle=0.1)
+    workload.link_down = {FAILED: range(*down)}
+    if drop is not None:
+        workload.drop = lambda slot: 1 << FAILED if slot in range(*drop) else 0
+    return workload
+
+
+def names_failed(cell, table):
+    return not cell.uncorrectable and table.get(cell.gid, 0) >> FAILED & 1
+
+
+def test_failed_link_stalls_every_ingress():
+    workload = failed_link((40, FOREVER))
+    engine = model.Engine(model.Config(), workload)
+    result = engine.run(600 * model.SLOT_CYCLES)
+    last = max(slot for slot, grants in result.grants.items() if grants)
+    waiting = [i for i in range(model.PORTS) if engine.head[i] is not None]
+    print(f"egress {FAILED} without credit from slot 40: last grant in slot "
+          f"{last}, heads waiting at ingresses {waiting}, "
+          f"{result.credit_stalls} credit stalls")
+    assert result.violations == []
+    assert not result.drained
+    assert last < 500
+    assert waiting == list(range(model.PORTS))
+    for i in waiting:
+        assert engine.residue[i] >> FAILED & 1
+        assert engine.up_queue[i] or engine.fetch[i] != engine.tail[i]
+
+
+def test_drop_drains_failed_link():
+    workload = failed_link((40, FOREVER), drop=(150, FOREVER))
+    engine = model.Engine(model.Config(), workload)
+    result = engine.run(2000 * model.SLOT_CYCLES)
+    assert result.violations == []
+    assert all(cell.leave_slot is not None for cell in result.cells)
+
+    # Check that every other egress gets each copy it is named for
+    delivered = collections.defaultdict(list)
+    for egress, cell, _, _ in result.copies:
+        delivered[id(cell)].append(egress)
+    stuck = []
+    for cell in result.cells:
+        bitmap = 0 if cell.uncorrectable else workload.table.get(cell.gid, 0)
+        others = [e for e in range(model.PORTS)
+                  if bitmap >> e & 1 and e != FAILED]
+        assert sorted(e for e in delivered[id(cell)] if e != FAILED) == others
+        if names_failed(cell, workload.table) and not cell.dropped \
+                and FAILED not in delivered[id(cell)]:
+            stuck.append(cell)
+    dropped = sum(FAILED in cell.dropped for cell in result.cells)
+    print(f"egress {FAILED} dropped from slot 150: {dropped} copies "
+          f"discarded, {len(stuck)} held in its buffer, all cells left by "
+          f"slot {max(c.leave_slot for c in result.cells)}")
+
+    # Only grants from slot 150 on are discarded, and none of them arrives
+    for slot, grants in result.grants.items():
+        if FAILED in grants:
+            assert bool(result.discards[slot] >> FAILED & 1) == (slot >= 150)
+    assert dropped > 100
+
+    # The copies granted before the drop wait in the buffer, partly sent
+    partial = engine.assembling[FAILED]
+    unsent = len(engine.buffer[FAILED]) + (engine.out_q[FAILED] is not None)
+    assert len(stuck) * model.CELL_BEATS == unsent + (partial[1] if partial
+                                                      else 0)
+    assert engine.counter[FAILED] + len(engine.buffer[FAILED]) \
+        == engine.depth
+
+
+def test_drop_clear_resumes():
+    workload = failed_link((40, 250), drop=(150, 300))
+    result = model.simulate(model.Config(), workload)
+    failures = model.check(result)
+    after = [slot for slot, grants in result.grants.items()
+             if FAILED in grants and slot >= 300]
+    arrived = [cell for egress, cell, first, _ in result.copies
+               if egress == FAILED and first >= 300 * model.SLOT_CYCLES]
+    print(f"drop cleared at slot 300: {len(after)} grants and "
+          f"{len(arrived)} copies at egress {FAILED} after it, "
+          f"{len(failures)} failures")
+    assert failures == []
+    assert all(not result.discards[slot] for slot in after)
+    assert len(after) > 50 and len(arrived) == len(after)
+
+
+def test_credit_count_after_clear_is_free_beats():
+    # Clear the drop while the link is still down, then bring it back
+    workload = failed_link((40, 500), drop=(150, 300))
+    engine = model.Engine(model.Config(), workload)
+    engine.run(300 * model.SLOT_CYCLES + 1)
+    pending = sum(engine.credit_pipe[FAILED])
+    free = engine.depth - len(engine.buffer[FAILED]) - pending
+    print(f"at the clear: count {engine.counter[FAILED]}, buffer "
+          f"{len(engine.buffer[FAILED])} beats, {pending} credits on the way")
+    assert engine.unwritten[FAILED] == 0
+    assert engine.counter[FAILED] == free
+    result = engine.run()
+    assert model.check(result) == []
+    waits = [slot for slot, grants in result.grants.items()
+             if FAILED in grants and 300 <= slot < 500]
+    assert waits == []
+    assert any(FAILED in grants for slot, grants in result.grants.items()
+               if slot >= 500)
+
+
+def test_dropped_egress_counts_as_not_full():
+    workload = failed_link((0, FOREVER), drop=(0, FOREVER),
+                           cells_per_ingress=300)
+    result = model.simulate(model.Config(), workload)
+    waits = result.head_waits()
+    print(f"egress {FAILED} dropped throughout: longest head wait "
+          f"{max(waits)} slots, {result.credit_stalls} credit stalls")
+    assert model.check(result) == []
+    assert result.credit_stalls == 0
+    assert max(waits) <= 8
+    assert all(egress != FAILED for egress, _, _, _ in result.copies)
+
+
+def test_saturation_fill_without_dropped_egress():
+    slots = model.WARMUP_SLOTS + model.WINDOW_SLOTS
+    workload = model.saturation(slots)
+    workload.drop = lambda slot: 1 << FAILED
+    result = model.simulate(model.Config(), workload,
+                            slots * model.SLOT_CYCLES)
+    beats = sum(result.beats_by_slot[model.WARMUP_SLOTS:slots])
+    fill = beats * 100 // ((model.PORTS - 1) * model.CELL_BEATS
+                           * model.WINDOW_SLOTS)
+    print(f"saturation with egress {FAILED} dropped: fill {fill}% of the "
+          f"other egresses")
+    assert result.violations == []
+    assert fill >= model.FILL_TARGET_PCT
+    assert all(egress != FAILED for egress, _, _, _ in result.copies)
+
+
 # Pipeline
 
 def measure_timeline(config):
@@ -302,3 +443,42 @@ def test_checks_fail_on_broken_model(name, monkeypatch):
     assert failures
     if name == "credit decrement of 3":
         assert any("buffer overflow" in text for text in failures)
+
+
+def broken_drop_charge(self, egress, dropped):
+    self.take_credit(egress)
+    self.unwritten[egress] += model.CELL_BEATS
+
+
+def broken_discard_ignored(self, egress, discard):
+    return 0
+
+
+def broken_discard_current(self, egress, discard):
+    return self.workload.drop(self.t // model.SLOT_CYCLES) >> egress & 1
+
+
+DROP_MUTATIONS = {
+    "dropped grant takes credit": ("charge_grant", broken_drop_charge),
+    "discard ignored at the crossbar": ("discards_copy",
+                                        broken_discard_ignored),
+    "discard from the current setting": ("discards_copy",
+                                         broken_discard_current),
+}
+
+
+@pytest.mark.parametrize("name", DROP_MUTATIONS)
+def test_drop_checks_fail_on_broken_model(name, monkeypatch):
+    def workload():
+        return failed_link((40, 250), drop=(150, 300))
+
+    assert model.check(model.simulate(model.Config(), workload())) == []
+
+    # Repeat the same run on the broken model
+    hook, broken = DROP_MUTATIONS[name]
+    monkeypatch.setattr(model.Engine, hook, broken)
+    engine = model.Engine(model.Config(), workload())
+    failures = model.check(engine.run(limit=20000))
+    print(f"{name}: {len(failures)} failures, first: "
+          f"{failures[0] if failures else None}")
+    assert failures
