@@ -90,6 +90,12 @@ and the run it came from. Nothing of it is committed.
    * - ``mre_slice_budgets.csv``
      - the slice's port budgets of signoff/mre_slice.toml, per mode, in ns
      - not checked
+   * - ``mre_top_spares.csv``, ``mre_slice_spares.csv``
+     - the spare map of each level: every spare cell's name, cell, kind,
+       cluster, place (um, lower left) and state (free, or used by an ECO),
+       written by ``scripts/spare_count.py`` from the routed DEF
+     - the census of the final stage, which fails if a spare is lost,
+       resized or connected other than by a listed ECO
    * - ``bus_plan.rst``, ``pin_order.rst``, ``pin_order.csv``
      - copies of the bus plan and the pin order tables
      - ``check-bus-plan`` and ``check-pin-order`` against the routed top

@@ -32,7 +32,7 @@ CHECK_SIM_MODELS = $(abspath $(CHECK_CELL_MODELS) tb/cells/ICGx1_ASAP7_75t_R.sv 
         check-cell-mix check-ir check-bus-plan check-latency check-flat-timing check-flat-timing-slice check-coupled-timing \
         check-coupling-screen test-coupling-screen coupled-metrics coupled-grounded \
         check-placed-top check-pin-order pin-order test-checks ir-copies hold-cells test-hold-cells \
-        slice-hold-budget test-slice-hold-budget test-drc-windows
+        slice-hold-budget slice-hold-budget-check test-slice-hold-budget test-drc-windows
 
 # Fail with a check's own prefix when an input is missing
 define require
@@ -336,6 +336,21 @@ slice-hold-budget:
 	@$(PYTHON) scripts/slice_hold_budget.py $(BUDGET_WORK)/arrivals.csv --margin $(BUDGET_MARGIN) \
 	  --source "$(BUDGET_SOURCE)" --sdc constraints/mre_slice_func.sdc constraints/mre_slice_shift.sdc
 
+# The committed budgets against the arrivals of the routed levels, writing
+# nothing: a budget above the earliest arrival less the margin fails
+slice-hold-budget-check:
+	@echo "== slice input arrivals at FF against the committed budgets"
+	$(call require,slice_hold_budget,$(CHECK_SLICE_NETLIST) $(CHECK_TOP_NETLIST) $(CHECK_TOP_SPEF) $(CHECK_SLICE_SPEF))
+	@mkdir -p $(BUDGET_WORK)
+	@FLAT_FF_LIBS="$(call corner_libs,FF)" FLAT_NETLISTS="$(CHECK_SLICE_NETLIST) $(CHECK_TOP_NETLIST)" FLAT_TOP=mre_top \
+	  FLAT_TOP_SPEF=$(CHECK_TOP_SPEF) FLAT_CHILD_SPEF=$(CHECK_SLICE_SPEF) FLAT_CHILDREN="$(CHECK_SLICES)" \
+	  FLAT_SDC=constraints/mre_top_func.sdc BUDGET_OUT=$(BUDGET_WORK)/arrivals.csv \
+	  $(CHECK_PIN) $(STA) -no_init -exit scripts/slice_hold_budget.tcl > $(BUDGET_WORK)/sta.log 2>&1 \
+	  || (tail -20 $(BUDGET_WORK)/sta.log; echo "slice_hold_budget: FAIL the timer stopped"; exit 1)
+	@grep '^slice_hold_budget:' $(BUDGET_WORK)/sta.log | tail -2
+	@$(PYTHON) scripts/slice_hold_budget.py $(BUDGET_WORK)/arrivals.csv --margin $(BUDGET_MARGIN) --check \
+	  --sdc constraints/mre_slice_func.sdc constraints/mre_slice_shift.sdc
+
 test-slice-hold-budget:
 	@echo "== slice hold budget cases"
 	@mkdir -p $(BUDGET_WORK)/cases
@@ -349,6 +364,13 @@ test-slice-hold-budget:
 	  --sdc $(BUDGET_WORK)/cases/bad.sdc > $(BUDGET_WORK)/cases/bad.log 2>&1; then \
 	  echo "slice_hold_budget cases: missing_copy FAIL, the script passed"; exit 1; fi
 	@grep FAIL $(BUDGET_WORK)/cases/bad.log; echo "slice_hold_budget cases: missing_copy PASS, the script failed as it must"
+	@$(PYTHON) scripts/slice_hold_budget.py tests/cases/slice_hold_budget/good.csv --copies 2 --check \
+	  --sdc tests/cases/slice_hold_budget/expected.sdc > $(BUDGET_WORK)/cases/check_good.log 2>&1 \
+	  && echo "slice_hold_budget cases: check good PASS" || (cat $(BUDGET_WORK)/cases/check_good.log; echo "slice_hold_budget cases: check good FAIL"; exit 1)
+	@if $(PYTHON) scripts/slice_hold_budget.py tests/cases/slice_hold_budget/early.csv --copies 2 --check \
+	  --sdc tests/cases/slice_hold_budget/expected.sdc > $(BUDGET_WORK)/cases/check_early.log 2>&1; then \
+	  echo "slice_hold_budget cases: check early FAIL, the check passed"; exit 1; fi
+	@grep FAIL $(BUDGET_WORK)/cases/check_early.log; echo "slice_hold_budget cases: check early PASS, the check failed as it must"
 
 # The deck DRC review's window count on its cases
 DRC_WINDOW_CASES = $(CHECKS)/cases/drc_windows

@@ -32,7 +32,7 @@ $(HANDOFF_NOTE): handoff-inputs
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "handoff: new layouts or views of the levels"; fi
 
 HANDOFF_COPIES = mre_slice.lef $(foreach corner,$(HANDOFF_CORNERS),mre_slice_$(corner).lib) \
-                 mre_slice.v mre_slice.spef mre_top.v mre_top.spef
+                 mre_slice.v mre_slice.spef mre_top.v mre_top.spef mre_slice_spares.csv mre_top_spares.csv
 HANDOFF_MADE = mre_top.gds mre_top.lef $(foreach corner,$(HANDOFF_CORNERS),mre_top_$(corner).lib) \
                $(foreach level,mre_top mre_slice,$(level)_func.sdc $(level)_shift.sdc) mre_slice_budgets.csv
 HANDOFF_DOCS = bus_plan.rst pin_order.rst pin_order.csv
@@ -61,6 +61,13 @@ $(addprefix $(HANDOFF)/,mre_top.v mre_top.spef): $(HANDOFF_NOTE)
 
 $(addprefix $(HANDOFF)/,mre_slice.lef $(foreach corner,$(HANDOFF_CORNERS),mre_slice_$(corner).lib)): $(HANDOFF_NOTE)
 	cp $(HANDOFF_SLICE_VIEWS)/$(@F) $@
+
+# Spare maps, which the final stage of each level writes from its DEF
+$(HANDOFF)/mre_slice_spares.csv: $(HANDOFF_NOTE)
+	cp $(HANDOFF_SLICE_FINAL)/spare_map.csv $@
+
+$(HANDOFF)/mre_top_spares.csv: $(HANDOFF_NOTE)
+	cp $(HANDOFF_TOP_FINAL)/spare_map.csv $@
 
 # Merged GDS of the top, copied once it holds the slices' own geometry
 $(HANDOFF)/mre_top.gds: $(HANDOFF_NOTE) scripts/handoff_gds.py

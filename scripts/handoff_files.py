@@ -25,6 +25,7 @@ CONTENTS = [
     ("mre_*_func.sdc", "functional constraints, resolved on the final netlist (times in ps, loads in fF)"),
     ("mre_*_shift.sdc", "scan shift constraints, resolved on the final netlist (times in ps, loads in fF)"),
     ("mre_slice_budgets.csv", "port budgets of mre_slice, from its sign-off configuration"),
+    ("mre_*_spares.csv", "spare map: each spare cell's name, cell, kind, cluster, place and state, from the routed DEF"),
     ("bus_plan.rst", "bus plan between the slices and the spine"),
     ("pin_order.rst", "pin order tables"),
     ("pin_order.csv", "pin order tables"),

@@ -68,6 +68,40 @@ def write_into(path, text):
     open(path, "w").write(content)
 
 
+def committed(path):
+    content = open(path).read()
+    match = re.search(re.escape(BEGIN) + r"(.*?)" + re.escape(END), content, re.S)
+    if not match:
+        raise SystemExit(f"slice_hold_budget: FAIL {path} holds no budget block")
+    found = {}
+    for value, port in re.findall(r"-min (\d+) \[get_ports \{([^}]+)\}\]", match.group(1)):
+        found[port] = int(value)
+    return found
+
+
+def check(earliest, margin, copies, path):
+    """Each committed budget against the earliest arrival less the margin: a
+    budget above it would let the slice's hold repair stop short"""
+    given = committed(path)
+    fresh = budgets(earliest, margin, copies)
+    late = []
+    for port, value in sorted(given.items(), key=lambda item: bit_sort_key(item[0])):
+        if port not in earliest:
+            late.append(f"{port} has no arrival")
+        elif value > fresh.get(port, 0):
+            late.append(f"{port} budget {value} ps, earliest arrival less the margin now {fresh.get(port, 0)} ps")
+    spare = [fresh[port] - given.get(port, 0) for port in fresh]
+    print(f"slice_hold_budget: {len(given)} committed budgets of {path}; the new arrivals less {margin:g} ps "
+          f"give {len(fresh)} budgets, {min(spare)} to {max(spare)} ps above the committed ones")
+    for line in late[:20]:
+        print(f"slice_hold_budget: FAIL {line}")
+    if late:
+        print(f"slice_hold_budget: FAIL {len(late)} committed budgets exceed the new arrivals")
+        return 1
+    print("slice_hold_budget: PASS every committed budget is at or below the new arrival less the margin")
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("arrivals", help="CSV of scripts/slice_hold_budget.tcl")
@@ -75,9 +109,12 @@ def main():
     parser.add_argument("--copies", type=int, default=8)
     parser.add_argument("--source", default="the flat arrivals", help="run that gave the arrivals, for the comment")
     parser.add_argument("--sdc", nargs="+", required=True, help="constraints that take the block")
+    parser.add_argument("--check", action="store_true", help="compare the committed budgets with the arrivals, write nothing")
     args = parser.parse_args()
 
     earliest = read_arrivals(args.arrivals, args.copies)
+    if args.check:
+        return max(check(earliest, args.margin, args.copies, path) for path in args.sdc)
     result = budgets(earliest, args.margin, args.copies)
     if not result:
         raise SystemExit("slice_hold_budget: FAIL no input keeps a budget above 0 ps")
