@@ -40,7 +40,12 @@ while {[llength $front]} {
 }
 if {![llength $leaves]} { error "spare clocks: no clock leaf below [$root getName]" }
 
-# Connect each spare flop to the leaf of the nearest register
+# Connect each spare flop to the leaf of the nearest register. Where that
+# register lies more than SPARE_CLOCK_BUFFER_UM away, the cluster's flops
+# get a buffer of their own on that leaf, so that their clock keeps a
+# sharp edge at the end of the longer wire.
+set buffer_distance [expr {[info exists ::env(SPARE_CLOCK_BUFFER_UM)] ? $::env(SPARE_CLOCK_BUFFER_UM) : 1e9}]
+set far [dict create]
 set count 0
 set farthest 0.0
 foreach inst [$block getInsts] {
@@ -63,6 +68,23 @@ foreach inst [$block getInsts] {
   $clock connect $best
   set farthest [expr {max($farthest, $best_distance / $units)}]
   incr count
+  if {$best_distance / $units > $buffer_distance} {
+    regexp {^spare_(\d+)_} [$inst getName] -> cluster
+    dict lappend far "$cluster [$best getName]" $inst
+  }
 }
-puts [format "spare clocks: %d spare flops on %d clock leaves, the farthest %.1f um from a register of its leaf" \
-  $count [llength $leaves] $farthest]
+set buffers 0
+dict for {key insts} $far {
+  lassign $key cluster net_name
+  set xs [lmap inst $insts { lindex [$inst getLocation] 0 }]
+  set ys [lmap inst $insts { lindex [$inst getLocation] 1 }]
+  set x [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs]) / $units}]
+  set y [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys]) / $units}]
+  set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net $net_name -location [list $x $y] \
+                -load_pins [lmap inst $insts { get_pins [$inst getName]/CLK }] \
+                -buffer_name spare_${cluster}_clock -net_name spare_${cluster}_clock]
+  [[[$block findInst [get_full_name $buffer]] findITerm Y] getNet] setSigType CLOCK
+  incr buffers
+}
+puts [format "spare clocks: %d spare flops on %d clock leaves, the farthest %.1f um from a register of its leaf, %d clock buffers for far clusters" \
+  $count [llength $leaves] $farthest $buffers]

@@ -63,6 +63,7 @@ export SPARE_PLAN = $(TOP_ROOT)/scripts/spare_plan.py
 export SPARE_GRID = 2 8
 export SPARE_EXTRA = 4
 export SPARE_CLOCK = clk
+export SPARE_CLOCK_BUFFER_UM = 15
 export SPARE_MIX = NAND2x1_ASAP7_75t_R:nand:3 NOR2x1_ASAP7_75t_R:nor:2 INVx1_ASAP7_75t_R:inverter:3 \
                    BUFx2_ASAP7_75t_R:buffer:1 BUFx6f_ASAP7_75t_R:strong_buffer:1 AOI21x1_ASAP7_75t_R:aoi:2 \
                    OAI21x1_ASAP7_75t_R:oai:2 AO22x1_ASAP7_75t_R:mux:2 XOR2x2_ASAP7_75t_R:xor:1 \
