@@ -94,6 +94,7 @@ export LAYOUT_HOLD_REPAIR_TCL = $(CURDIR)/tools/layout/hold_repair.tcl
 export LAYOUT_ROUTED_REPAIR_TCL = $(CURDIR)/tools/layout/routed_repair.tcl
 export LAYOUT_PLACE_ARGS = -random_seed 1
 export LAYOUT_CROSSTALK_MODEL_TCL = $(CURDIR)/tools/layout/crosstalk_model.tcl
+export LAYOUT_ECO_WIRING_TCL = $(CURDIR)/tools/layout/eco_wiring.tcl
 
 # Global route verdict from the layout tool's overflow messages: no edge
 # may be short of tracks, and overflow may only eat into the layers'
