@@ -39,9 +39,10 @@ FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQNx1_ASAP7_75t_L DFFHQNx1
 all: place-slice views-slice $(if $(wildcard flow/mre_top/rules.mk),place-top)
 
 # Every result from the committed files: both layouts to GDS with the top's
-# ECO, the slice's whole sign-off beside the top's layout, the top's whole
-# sign-off, which reads the slice's verdict, and the own checks. It ends
-# with one verdict line for each level and one for the own checks.
+# hold ECO, the slice's whole sign-off beside the top's layout, the top's
+# whole sign-off, which reads the slice's verdict, release 1.4's metal-only
+# ECO of the top with its own whole sign-off, and the own checks. It ends
+# with one verdict line for each level, the ECO and the own checks.
 # SIGNOFF_ARGS goes to both whole runs, for example --release --record.
 SIGNOFF_ARGS ?=
 signoff:
@@ -52,11 +53,12 @@ signoff:
 	  $(MAKE) --no-print-directory layout-top; layout=$$?; \
 	  wait $$slice; tail -1 build/mre_slice/signoff.log; exit $$layout
 	-$(MAKE) --no-print-directory signoff-top
+	-$(MAKE) --no-print-directory eco signoff-eco
 	-@mkdir -p build/checks && $(MAKE) --no-print-directory checks 2>&1 | tee build/checks/checks.log
 	@status=0; \
-	for level in mre_slice mre_top; do \
-	  verdict=$$(tail -1 build/$$level/signoff.log 2>/dev/null | grep '^SIGNOFF ' || echo "no verdict, the run did not finish"); \
-	  echo "signoff: $$level $$verdict"; \
+	for log in mre_slice/signoff.log mre_top/signoff.log eco/signoff.log; do \
+	  verdict=$$(tail -1 build/$$log 2>/dev/null | grep '^SIGNOFF ' || echo "no verdict, the run did not finish"); \
+	  echo "signoff: $$(dirname $$log) $$verdict"; \
 	  echo "$$verdict" | grep -q '^SIGNOFF PASS' || status=1; \
 	done; \
 	checks=$$(grep -x 'checks: \(PASS\|FAIL\)' build/checks/checks.log 2>/dev/null | tail -1 | sed 's/^checks: //'); \

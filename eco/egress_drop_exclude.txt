@@ -1,0 +1,15 @@
+# Spares left out of the egress drop, because the router can not reach one
+# of their pins once the neighbouring wires are held
+
+# No access point on input B (DRT-0073)
+spare_08_nand_2
+
+# The output QN, routed out on M2, breaks the end-of-line spacing to the
+# flop's own pin shapes in every range of layers (Lef58SpacingEndOfLine)
+spare_08_flop_1
+spare_02_mux_1
+spare_08_mux_0
+spare_01_nand_2
+spare_05_nand_1
+spare_03_oai_0
+spare_03_oai_1
