@@ -79,3 +79,15 @@ test-eco-map: $(CURDIR)/$(TOP)/final/mre_top.def
 	  echo "test-eco-map: swapped_move FAIL, the mapping passed"; exit 1; fi
 	@grep 'FAIL u_csr_core.read_data_q' $(ECO)/map_cases/map.log | head -2
 	@echo "test-eco-map: swapped_move PASS, the mapping failed as it must"
+
+# Picture of release 1.4's top with the ECO's nets marked: new nets red,
+# base nets that gained a pin blue, spare ties that lost one green
+.PHONY: picture-eco
+picture-eco: $(ECO)/pictures/mre_top_eco.png
+
+$(ECO)/pictures/mre_top_eco.png: $(ECO_FINAL)/mre_top.def flow/mre_top/coupled_picture.py
+	@mkdir -p $(@D)
+	@awk -F'\t' 'NR > 1 { group = ($$1 ~ /^eco_/) ? 0 : (($$1 ~ /^spare_/) ? 2 : 1); print group, $$1, 0 }' \
+	  $(ECO_ROUTE)/nets.tsv > $(@D)/nets.txt
+	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_NETS=$(@D)/nets.txt \
+	PICTURE_WIDTH=500 PICTURE_LEFS="$(TOP_SLICE)/mre_slice.lef" $(TOP_PIN) $(PYTHON) flow/mre_top/coupled_picture.py
