@@ -13,3 +13,8 @@ spare_01_nand_2
 spare_05_nand_1
 spare_03_oai_0
 spare_03_oai_1
+spare_01_mux_1
+spare_03_mux_0
+# Its data input, taken off its tie, leaves a piece of the tie's M2 under
+# the minimum area (Min Area on spare_08_tied_4)
+spare_08_flop_0

@@ -43,7 +43,9 @@ if {![llength $leaves]} { error "spare clocks: no clock leaf below [$root getNam
 # Connect each spare flop to the leaf of the nearest register. Where that
 # register lies more than SPARE_CLOCK_BUFFER_UM away, the cluster's flops
 # get a buffer of their own on that leaf, so that their clock keeps a
-# sharp edge at the end of the longer wire.
+# sharp edge at the end of the longer wire. The buffer stands beside the
+# leaf's driver, so that the leaf's own registers see no longer wire: one
+# placed among the spares slowed a register's edge on its leaf to 61.6 ps.
 set buffer_distance [expr {[info exists ::env(SPARE_CLOCK_BUFFER_UM)] ? $::env(SPARE_CLOCK_BUFFER_UM) : 1e9}]
 set far [dict create]
 set count 0
@@ -76,10 +78,10 @@ foreach inst [$block getInsts] {
 set buffers 0
 dict for {key insts} $far {
   lassign $key cluster net_name
-  set xs [lmap inst $insts { lindex [$inst getLocation] 0 }]
-  set ys [lmap inst $insts { lindex [$inst getLocation] 1 }]
-  set x [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs]) / $units}]
-  set y [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys]) / $units}]
+  set driver [[[$block findNet $net_name] getFirstOutput] getInst]
+  lassign [$driver getLocation] x y
+  set x [expr {$x / double($units)}]
+  set y [expr {$y / double($units)}]
   set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net $net_name -location [list $x $y] \
                 -load_pins [lmap inst $insts { get_pins [$inst getName]/CLK }] \
                 -buffer_name spare_${cluster}_clock -net_name spare_${cluster}_clock]
