@@ -42,10 +42,11 @@ if {![llength $leaves]} { error "spare clocks: no clock leaf below [$root getNam
 
 # Connect each spare flop to the leaf of the nearest register. Where that
 # register lies more than SPARE_CLOCK_BUFFER_UM away, the cluster's flops
-# get a buffer of their own on that leaf, so that their clock keeps a
-# sharp edge at the end of the longer wire. The buffer stands beside the
-# leaf's driver, so that the leaf's own registers see no longer wire: one
-# placed among the spares slowed a register's edge on its leaf to 61.6 ps.
+# get two buffers of their own on that leaf: one beside the leaf's driver,
+# so that the leaf's registers see no longer wire, and one among the spares,
+# so that their clock keeps a sharp edge. One buffer among the spares
+# slowed a register's edge on its leaf to 61.6 ps; one beside the driver
+# left the spares' edges at 107 ps.
 set buffer_distance [expr {[info exists ::env(SPARE_CLOCK_BUFFER_UM)] ? $::env(SPARE_CLOCK_BUFFER_UM) : 1e9}]
 set far [dict create]
 set count 0
@@ -79,14 +80,22 @@ set buffers 0
 dict for {key insts} $far {
   lassign $key cluster net_name
   set driver [[[$block findNet $net_name] getFirstOutput] getInst]
-  lassign [$driver getLocation] x y
-  set x [expr {$x / double($units)}]
-  set y [expr {$y / double($units)}]
-  set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net $net_name -location [list $x $y] \
-                -load_pins [lmap inst $insts { get_pins [$inst getName]/CLK }] \
-                -buffer_name spare_${cluster}_clock -net_name spare_${cluster}_clock]
-  [[[$block findInst [get_full_name $buffer]] findITerm Y] getNet] setSigType CLOCK
-  incr buffers
+  lassign [$driver getLocation] driver_x driver_y
+  set xs [lmap inst $insts { lindex [$inst getLocation] 0 }]
+  set ys [lmap inst $insts { lindex [$inst getLocation] 1 }]
+  set x [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs]) / $units}]
+  set y [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys]) / $units}]
+  set local [insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net $net_name -location [list $x $y] \
+               -load_pins [lmap inst $insts { get_pins [$inst getName]/CLK }] \
+               -buffer_name spare_${cluster}_clock_local -net_name spare_${cluster}_clock_local]
+  set local_inst [$block findInst [get_full_name $local]]
+  [[$local_inst findITerm Y] getNet] setSigType CLOCK
+  set feed [insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net $net_name \
+              -location [list [expr {$driver_x / double($units)}] [expr {$driver_y / double($units)}]] \
+              -load_pins [get_pins [$local_inst getName]/A] \
+              -buffer_name spare_${cluster}_clock -net_name spare_${cluster}_clock]
+  [[[$block findInst [get_full_name $feed]] findITerm Y] getNet] setSigType CLOCK
+  incr buffers 2
 }
 puts [format "spare clocks: %d spare flops on %d clock leaves, the farthest %.1f um from a register of its leaf, %d clock buffers for far clusters" \
   $count [llength $leaves] $farthest $buffers]
