@@ -13,5 +13,5 @@ gds = "build/eco/final/mre_top.gds"
 [frozen]
 start = "build/mre_top/final/mre_top.def"
 keep = ["base_layers", "pins", "pin_order", "outline", "ports", "clock_tree"]
-layers = ["V0", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
-reason = "release 1.4 is a metal-only ECO on spare cells; its wires and vias lie on M1 to M5, so every other layer is frozen"
+layers = ["V0", "V7", "M8", "V8", "M9", "V9", "Pad"]
+reason = "release 1.4 is a metal-only ECO on spare cells; its wires and vias lie on M1 to M7 below V7, so V0, V7 and every layer above stay as they were"
