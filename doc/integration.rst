@@ -5,8 +5,10 @@ The engine is delivered as one hard block, ``mre_top``, with its eight
 ``mre_slice`` partitions inside its GDS. This page tells you what to connect
 around it, which views to use and how each was made and checked. Figures
 name the run that made them. Run r11 is release 1.0, run r12 made the
-layouts and the crosstalk figures of release 1.1, and run r13 those of
-release 1.2 (the table of runs).
+layouts and the crosstalk figures of release 1.1, run r13 those of release
+1.2, run r14 those of release 1.3 (spare cells) and run r15 release 1.4,
+the egress drop as a metal-only change of release 1.3's top (the table of
+runs).
 
 Making the views
 ----------------
@@ -26,6 +28,13 @@ Making the views
    * - ``make record-slice``, ``make record-top``
      - write a new layout's figures into runs/signoff.csv, to be committed
        ahead of a release run; the top's after the slice's whole run
+   * - ``make eco``
+     - builds release 1.4's top from release 1.3's routed top: the RTL and
+       bench patches of ``eco/`` on copies of the frozen sources, synthesis
+       of the patched RTL, the mapping onto the spares, the metal-only route
+       and the final views in ``build/eco/final/``. ``make signoff`` runs it
+       after the top's whole run and signs it off with
+       ``signoff/mre_top_eco.toml``
    * - ``make handoff``
      - writes ``build/handoff/`` from the last routed databases, with a
        manifest, and reads the top's views back in a small chip-level
@@ -332,6 +341,23 @@ Not analysed for crosstalk: coupling between the top's wires and the
 slices' wires under them, which neither level's SPEF holds; coupling to
 chip wires on M9 over the block; glitch propagation through gates and the
 timing windows of aggressors in the glitch screen.
+
+Release 1.4: the egress drop
+----------------------------
+
+Release 1.4 adds the ``EGRESS_DROP`` register (the interface specification,
+sections APB and Egress drop). No port changes, and the slices are release
+1.3's. Its top differs from release 1.3's in metal and vias alone: no cell
+was added, removed, moved or resized, and the masks that change are M1, V1,
+M2, V2, M3, V3, M4, V4 and M5 (run r15). V0, V5 to V9 and M6 to M9 are
+release 1.3's. 166 of the top's 374 spare cells are in use, and the top's
+spare map marks them ``used``. For the hand-off of release 1.4, give
+``make handoff`` the ECO's final stage:
+``make handoff HANDOFF_TOP_FINAL=build/eco/final``.
+
+The register is cleared by the core reset. Set bit N when egress N's link
+stops returning credit, to keep the other egresses running; copies for
+egress N are then discarded until you clear it.
 
 Not analysed
 ------------

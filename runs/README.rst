@@ -158,6 +158,27 @@ file.
      - none short of tracks
      - 0 router markers, 0 judged deck markers
      - 15,406 top, 15,003 slice
+   * - r14
+     - ``3ae8663``
+     - both, spare cells, release 1.3
+     - GDS; slice whole run with ``--release`` (PASS, at ``70edeea``), top
+       ``clocks``, ``slack``, ``electrical`` (PASS)
+     - +145.9 (top), +45.8 (slice)
+     - 0
+     - +15.9 (top, FF), +13.6 (slice, FF)
+     - none short of tracks
+     - 0 router markers
+     - 17,029 top, 15,395 slice
+   * - r15
+     - ``764fb35``
+     - ``mre_top``, the egress drop as a metal-only ECO, release 1.4
+     - patched GDS; whole sign-off not finished
+     - -20.5 (ECO's own timing, SS)
+     - -26.7
+     - +17.5 (FF)
+     - not rerouted globally
+     - 0 router markers, 0 wiring faults
+     - 17,029 top, 169 spares used
 
 The WNS, TNS and hold figures are estimates, because the SRAMs are timed
 from their typical-only view derated 10%, and the top's figures also rest on

@@ -91,3 +91,16 @@ $(ECO)/pictures/mre_top_eco.png: $(ECO_FINAL)/mre_top.def flow/mre_top/coupled_p
 	  $(ECO_ROUTE)/nets.tsv > $(@D)/nets.txt
 	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_NETS=$(@D)/nets.txt \
 	PICTURE_WIDTH=500 PICTURE_LEFS="$(TOP_SLICE)/mre_slice.lef" $(TOP_PIN) $(PYTHON) flow/mre_top/coupled_picture.py
+
+# The ECO's window count on its bad inputs: both must fail
+.PHONY: test-eco-windows
+test-eco-windows: $(ECO_FINAL)/mre_top.def
+	@echo "== eco window cases"
+	@if $(PYTHON_EXE) scripts/eco_windows.py tests/cases/eco_windows/empty_drc --def $< \
+	  --nets $(ECO_ROUTE)/nets.tsv > $(ECO)/windows_case.log 2>&1; then \
+	  echo "test-eco-windows: empty_drc FAIL, the count passed"; exit 1; fi
+	@grep FAIL $(ECO)/windows_case.log; echo "test-eco-windows: empty_drc PASS, the count failed as it must"
+	@if $(PYTHON_EXE) scripts/eco_windows.py tests/cases/eco_windows/empty_drc --def $< \
+	  --nets tests/cases/eco_windows/missing_net.tsv > $(ECO)/windows_case.log 2>&1; then \
+	  echo "test-eco-windows: missing_net FAIL, the count passed"; exit 1; fi
+	@grep FAIL $(ECO)/windows_case.log; echo "test-eco-windows: missing_net PASS, the count failed as it must"

@@ -1,0 +1,178 @@
+r14: spare cells, release 1.3
+=============================
+
+Release 1.3 adds spare cells to both levels, so that a late fix costs
+metal masks and not a new base. Nothing else changed from release 1.2: the
+RTL, the bench, the outline, the budgets, the layers and the limits are the
+same. The plan, section Spare cells, gives the mix, the count and the
+spread.
+
+.. image:: pictures/r14_top_routed.png
+   :width: 220
+
+.. image:: pictures/r14_slice_routed.png
+   :width: 300
+
+Insertion
+---------
+
+``flow/common/spares.tcl`` runs after global placement at both levels. It
+writes the placed cells, and ``scripts/spare_plan.py`` puts one cluster at
+the weighted centre of the cells of each bin of a grid (4 x 5 over the
+slice, 2 x 8 over the spine) that holds 30 cells or more, and four more at
+the centres of the control registers. The slice has 19 clusters of 17 cells
+(323 spares, 76 input ties), the top 17 clusters of 22 cells (374 spares,
+85 input ties). Every spare input is tied low, every output is open, and
+gates and ties are dont_touch.
+
+``scripts/spare_count.py`` reads each stage's DEF from placement to the
+final database and fails if a spare is lost, resized or connected, or if a
+control register lies farther than 20 um (slice) or 50 um (top) from a spare
+of any kind. Every stage of both levels passed:
+
+::
+
+   spare_count: mre_slice final: 323 of 323 spares kept (aoi 19 buffer 19 flop 38 inverter 38 mux 19
+     nand 57 nor 38 oai 19 strong_buffer 19 tie_high 19 tie_low 19 xor 19), 76 input ties,
+     532 inputs tied, 38 flops clocked, 0 used by an ECO
+   spare_count: mre_slice final: 310 control registers, each within 15.2 um of a spare of every kind
+   spare_count: mre_top final: 374 of 374 spares kept (...), 85 input ties, 680 inputs tied,
+     51 flops clocked, 0 used by an ECO
+   spare_count: mre_top final: 279 control registers, each within 45.1 um of a spare of every kind
+
+Spare flops and the clock tree
+------------------------------
+
+The first layouts tied each spare flop's clock to the ``clk`` port before
+the tree. The tree builder then balanced 38 more sinks in each slice and 51
+at the top. The slice view's insertion delay fell by 14 ps, and the top's
+tree left the slices' registers 29 to 50 ps after the top's mean arrival,
+against 6 to 17 ps in release 1.2. The top's ingress ports then needed 1,587
+hold buffers and delay cells instead of 834.
+
+The spare flops now stay off the tree: ``flow/common/spare_clocks.tcl``
+hangs each one on the leaf of its nearest register once the tree is built.
+The slice's view and timing came back to release 1.2's (insertion 318.9 ps
+against 317.8 ps), and the top's slice registers to 20 to 28 ps after the
+top's mean.
+
+Release runs from fresh clones then found the clock edges of the top's
+spare flops, in three steps:
+
+* The first run (commit ``b3822ee``) failed ``clocks``: 13 spare flops 60 to
+  87 um from the last register of their leaf had edges of up to 127 ps,
+  against the 60 ps limit.
+* With a ``BUFx4`` among each far cluster's flops (commit ``70edeea``), the
+  run failed ``clocks`` on one register: ``slot_start_q[4]``, on a leaf that
+  now reached 60 um further to such a buffer, had a 61.6 ps edge at TT. The
+  slice passed its whole run with the release bars (29 checks).
+* A buffer beside the leaf's driver alone left the far spare flops at
+  107 ps. Each far cluster now takes two ``BUFx4``, one beside its leaf's
+  driver and one among its flops (7 clusters, 14 buffers, none in the
+  slice, whose layout did not change). The rebuilt top passed ``clocks``
+  (16 of 16), ``slack``, ``electrical``, ``size`` and ``placement`` in a
+  sign-off run of those checks, which recorded its figures (commit
+  ``3ae8663``).
+
+Before and after
+----------------
+
+Release 1.2 figures are from run r13. Release 1.3 figures are from the
+build of commit ``3ae8663``: the slice's from its whole run with the release
+bars (the slice is the same at ``70edeea`` and ``3ae8663``, DEF for DEF),
+the top's slack from the sign-off run of its checks, and the cell and hold
+census from ``scripts/hold_cells.py`` (``r14/release13_hold_cells.csv``).
+Power is the sign-off's TT workload figure and an estimate, as are the
+slacks, since the SRAMs have a typical-only view.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Slice, 1.2
+     - Slice, 1.3
+     - Top, 1.2
+     - Top, 1.3
+   * - Cells placed
+     - 15,003
+     - 15,395
+     - 15,406
+     - 17,029
+   * - Spares (input ties)
+     - none
+     - 323 (76)
+     - none
+     - 374 (85)
+   * - Hold buffers and delay cells
+     - 1,825
+     - 1,806
+     - 834
+     - 1,232
+   * - SLVT share
+     - 0.5%
+     - 0.2%
+     - 2.8%
+     - 2.2%
+   * - Static IR drop, VDD / VSS
+     - 0.57% / 0.54%
+     - 0.56% / 0.56%
+     - 1.71% / 1.74%
+     - not measured when this was written
+   * - Power at TT, workload
+     - 18.95 mW
+     - 19.03 mW
+     - 161.13 mW
+     - not measured when this was written
+   * - Setup at SS / hold
+     - +43.8 / +12.4 ps
+     - +45.8 / +13.6 ps
+     - +157.4 / +12.6 ps
+     - +145.9 / +15.9 ps
+
+The top spends 398 more hold buffers and delay cells than release 1.2.
+They follow from the tree, which clocks the slices' registers 22 to 31 ps
+after the top's mean, against 6 to 17 ps in release 1.2, so that the
+ingress ports, whose budgets count from the top's mean, need more delay
+into the slices. ``flow/mre_top/cts_post.tcl`` delays a slice's clock pin
+only where its registers run early. This is listed as open.
+
+Hold budgets of the slice
+-------------------------
+
+The slice's inner-edge hold budgets were derived from release 1.1's flat
+arrivals. ``make slice-hold-budget-check`` took the earliest arrival at each
+slice input from release 1.3's routed levels at FF and compared it with the
+committed budgets, writing nothing. Every committed budget lies at or below
+the new earliest arrival (the least gap is 0.5 ps, at ``xbo_beat[50]``), so
+the slice's hold repair met hold for every arrival that the top now gives.
+The 10 ps margin of the derivation is kept for 132 of the 158 budgets; the
+other 26 keep 0.5 to 9 ps. The check says FAIL for those 26, because it
+holds the margin. The budgets were not derived again, because the slice
+would then have to be laid out again. The flat timing check of the release
+run (``make checks``) times hold at FF across both levels.
+
+Deck DRC windows
+----------------
+
+Two further seeds ran on release 1.3's slice (``make drc-review``, seeds 2
+and 3) and passed. With the whole run's, they drew 69 of its 168 windows
+(36, then 22 and 11 new). The other 27 seeds that the plan allowed for did
+not run: machine time went to the release runs. The other 99 windows have
+not been checked.
+
+Commands
+--------
+
+::
+
+   make signoff SIGNOFF_ARGS=--release      # fresh clone of 70edeea, empty build folder
+   make handoff HANDOFF_RUN="r14"
+   make slice-hold-budget-check
+   make -j2 drc-review DRC_LEVEL=mre_slice DRC_SEEDS="2 3 4 5 6 7" DRC_JOBS=2
+
+Not checked
+-----------
+
+The spare cells themselves are not simulated: the census checks their
+connections, and sign-off checks the netlists with them in. The spare flops'
+scan coverage is nil until an ECO uses one.

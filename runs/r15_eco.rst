@@ -1,0 +1,216 @@
+r15: the egress drop as a metal-only ECO, release 1.4
+=====================================================
+
+Release 1.4 adds ``EGRESS_DROP`` (the interface specification, sections APB
+and Egress drop; the design review, case 14) to release 1.3's routed top,
+with metal and vias alone. The RTL and bench changes are patches in
+``eco/`` that make applies to copies of the frozen sources. The slices are
+release 1.3's: the top reads the same slice views, abstract and GDS, and the
+slice's whole run of release 1.3 stands for them.
+
+.. image:: pictures/r15_top_eco.png
+   :width: 300
+
+The picture marks the ECO's new nets red, the base nets that gained a pin
+blue and the spare ties that lost one green.
+
+Mapping
+-------
+
+The patched RTL was synthesized (``make eco-synth``, 9,055 cells); that
+netlist is ``files.synth`` of ``signoff/mre_top_eco.toml``. No tool maps a
+functional change onto spares, so ``scripts/eco_map.py`` does it from
+``eco/egress_drop_map.py``, which states the change in terms of the base:
+
+* It finds the nets of the base that the change reads by simulating the
+  routed netlist on 2,048 random register states and matching each net
+  against the RTL's terms: each egress's enable (its complement, which the
+  base computes first), each counter's decrement, the core side's send and
+  capture cycles, and two products of the address decode.
+* It rebuilds them from spare kinds: the drop register (eight flops with
+  their load multiplexers) beside the register block, an AO22 on each
+  enable, a NAND on each decrement, a discard register with NAND logic
+  beside each valid register, and the read-back and error terms. Unused
+  inputs stay on their tie; a NOR may be an OAI21 with a tie-high.
+* It takes for each gate the nearest free spare of a fitting kind, the
+  arbiter's gates first, and gives each new net that spans more than 180 um
+  (100 um for the discard bits) a strong repeater.
+* It simulates the patched netlist and compares the next state of every
+  register that the change touches with the RTL's: the drop and discard
+  registers, the 64 grant bits, the 32 counter bits, the eight valid bits,
+  the read-back bits and the error. All matched on the 2,048 states.
+  ``make test-eco-map`` shows the comparison failing on a change with one
+  pin on the wrong net.
+
+169 spares are used on the final base (commit ``3ae8663``): 16 flops, 17
+AO22, 21 OAI21, 20 AOI21, 22 NAND2, 22 NOR2, 31 inverters, 7 BUFx2, 10 BUFx6f
+and 3 tie-high cells, and 73 pins of the base move to new nets
+(``r15/spares_used.txt``, and the spare map ``r15/mre_top_spares.csv``).
+
+Route
+-----
+
+``flow/eco/route.tcl`` applies the edits to the routed top in a scratch
+session in which every other net is held as special wire, so that the
+router neither rips up nor moves it, and the clock nets' double-spacing
+rule is kept by obstructions. The changed nets are routed in the lowest
+range of layers that closes (M2-M3 first), and the new wire is spliced into
+the base. ``scripts/eco_layers.py`` compares the base DEF and the patched
+one: no cell was added, removed, moved or resized, fill included, and only
+the listed nets changed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - First base (``70edeea``)
+     - Final base (``3ae8663``)
+   * - Nets changed
+     - 286: 168 new, 64 of the base that gained a pin, 54 spare ties
+     - 288: 169 new, 64 of the base, 55 spare ties
+   * - Routed in
+     - M2-M3 222, M2-M4 8, M2-M5 1; 55 only lost a dead end
+     - M2-M3 225, M2-M4 5, M2-M6 1, M2-M7 1; 56 only lost a dead end
+   * - Wire added
+     - 7,426 um
+     - 7,644 um (6,502 um of new nets)
+   * - Layers changed
+     - M1 V1 M2 V2 M3 V3 M4 V4 M5 (nine masks)
+     - M1 V1 M2 V2 M3 V3 M4 V4 M5 V5 M6 V6 M7 (thirteen masks)
+   * - Router violations, wiring faults
+     - 0, 0
+     - 0, 0
+
+M8 and M9 are unchanged in both. Nets that already had wire above M3
+change there, because a dead end is cut or a branch is added; on the final
+base two such nets were routed again up to M6 and M7. A new branch on M2-M3
+from a net's upper wire was tried, and the router did not take the upper
+wire as joined. ``r15/nets.tsv`` lists each changed net with its layers.
+
+Spares near the arbiter ran short. Twelve spares are left out of the
+mapping (``eco/egress_drop_exclude.txt``), because their pins could not be
+reached once the neighbouring wires were held; the mapping then takes the
+next nearest. Each one left out moves the spares of the gates after it, so
+the result depends on the base's exact wiring.
+
+Timing closure
+--------------
+
+Timing is from the ECO's final stage (``make eco-final``) at SS and FF in both
+modes, on extracted parasitics. Hold stayed at +17 ps at FF throughout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - Setup at SS
+     - Slew misses
+     - What limited it
+   * - 1: gates placed in the order written, drop flops beside the
+       register block
+     - -462.6 ps
+     - many
+     - a DFFHQNx1 drove 200 um of wire to the arbiter, and the register
+       block's gates took the spares beside the arbiter
+   * - 2: the arbiter's gates placed first, one AO22 on each enable where a
+       free one lies within 20 um, valid and discard gates beside their
+       registers
+     - -75.6 ps
+     - 15
+     - fan-outs of eight on x1 cells and BUFx2
+   * - 3: strong buffers on the fan-outs, a strong repeater on each new net
+       over 180 um (100 um for the discard bits), first base
+     - +40.1 ps
+     - 1 (12 ps)
+     - the repeater of egress 6's discard bit; its three gates lie 130 um
+       apart, because the spares beside egress 6's valid register are used
+   * - 3 on the final base
+     - -20.5 ps
+     - 13 (up to 92 ps)
+     - the rebuilt top took other spares' access away (four more left out),
+       so egress 6 and 7's discard logic and two enables moved farther
+   * - ``EGRESS_DROP`` off (release 1.3, final base)
+     - +145.9 ps
+     - 0
+     -
+
+The own timing holds pins to the Liberty's 320 ps transition limit; sign-off's
+electrical check passed the first base's ECO with its one pin. On the final
+base release 1.4 misses setup by 20.5 ps on two paths into the discard
+registers (``spare_*_flop``) and 13 pins' slew. With metal alone, a path can
+only be mended by taking other spares, which the router reaches or not
+depending on the held wiring; the spare plan puts 95 gates within 30 um of
+the arbiter and the crossbar's south edge, and the change needs about 88
+there. This stays listed as a missed target with these figures.
+
+Sign-off
+--------
+
+The ECO's configuration, ``signoff/mre_top_eco.toml``, includes the top's
+locked limits and shared settings, reads the patched RTL and bench, takes
+the patched RTL's synthesis as ``files.synth``, and freezes the base with
+``base_layers``, ``pins``, ``pin_order``, ``outline``, ``ports`` and
+``clock_tree``; the spare flops were clocked in the base. Its ``layers`` list
+named the layers that the first base's ECO left alone (V0, V5 to V9, M6 to
+M9, Pad).
+
+On the first base, a whole run with ``--record`` reached these checks
+before the base was rebuilt under it and the run was stopped:
+
+::
+
+   PASS  frozen       17 of 17 items passed
+   PASS  structure    7 of 7 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  crossings    11 of 11 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  coverage     3 of 3 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  ir           2 of 2 items passed
+   FAIL  clocks       14 of 16 items passed
+           fail slew/func/TT: 61.605 ps (at most 60), slot_start_q[4]$_DFF_P_/CLK
+
+The clock slew failure was the base's own (release 1.3's first release run
+failed it alike) and is mended in the final base. ``equiv`` proved the
+patched netlist equal to the patched RTL's synthesis, the renamed spare flops
+included. ``rtl``, ``bench``, ``mutants`` and ``drc`` had not reported when
+it was stopped.
+
+On the final base, the whole run of ``signoff/mre_top_eco.toml`` runs in the
+release build of this record and had not reported when it was written.
+
+The bench of release 1.4 (``designs/mre_top_eco.json``) passed
+``design``, ``bench``, ``coverage`` (lines 97.4%, branches 99.5%) and
+``mutants`` (29 of 30, 20 of 20) on the patched RTL; the five drop runs fail
+on the frozen RTL, ``dropstall`` with the stall left in place. CI runs these
+checks.
+
+Deck DRC windows
+----------------
+
+``scripts/eco_windows.py`` counts the windows of a sign-off run's deck DRC
+that the ECO's changed wiring crosses. The whole run of the final base had
+not reported when this was written, so no window of release 1.4 has been
+counted. No further top seeds ran.
+
+Commands
+--------
+
+::
+
+   make eco              # sources, synthesis, map, route, final views
+   make picture-eco
+   signoff run signoff/mre_top_eco.toml --record -j 4 --out build/eco/signoff
+   make test-eco-layers test-eco-map
+   $PYTHON_EXE scripts/eco_windows.py build/eco/signoff/drc --def build/eco/final/mre_top.def \
+     --nets build/eco/route/nets.tsv
+
+Not checked
+-----------
+
+The slot at which a drop write lands is not visible at the ports, so the
+bench varies its timing but does not prove that both cases were hit (the
+testbench notes, section Known weaknesses). No further top seeds of the deck
+DRC ran.
