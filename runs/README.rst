@@ -161,21 +161,22 @@ file.
    * - r14
      - ``3ae8663``
      - both, spare cells, release 1.3
-     - GDS; slice whole run with ``--release`` (PASS, at ``70edeea``), top
-       ``clocks``, ``slack``, ``electrical`` (PASS)
-     - +145.9 (top), +45.8 (slice)
+     - GDS, whole sign-off of both levels with ``--release`` from an empty
+       build folder (PASS), own checks (PASS), hand-off
+     - +145.9 (top), +45.8 (slice), +121.0 (flat)
      - 0
-     - +15.9 (top, FF), +13.6 (slice, FF)
+     - +15.9 (top, FF), +13.6 (slice, FF), +14.0 (flat, FF)
      - none short of tracks
      - 0 router markers
      - 17,029 top, 15,395 slice
    * - r15
      - ``764fb35``
      - ``mre_top``, the egress drop as a metal-only ECO, release 1.4
-     - patched GDS; whole sign-off not finished
-     - -20.5 (ECO's own timing, SS)
-     - -26.7
-     - +17.5 (FF)
+     - patched GDS, whole sign-off (FAIL: ``electrical``, six pins over
+       the transition limit; 29 checks pass)
+     - +11.7 (sign-off); -20.5 (ECO's own timing)
+     - 0 (sign-off)
+     - +15.9 (FF)
      - not rerouted globally
      - 0 router markers, 0 wiring faults
      - 17,029 top, 169 spares used

@@ -78,10 +78,9 @@ Before and after
 ----------------
 
 Release 1.2 figures are from run r13. Release 1.3 figures are from the
-build of commit ``3ae8663``: the slice's from its whole run with the release
-bars (the slice is the same at ``70edeea`` and ``3ae8663``, DEF for DEF),
-the top's slack from the sign-off run of its checks, and the cell and hold
-census from ``scripts/hold_cells.py`` (``r14/release13_hold_cells.csv``).
+whole runs with the release bars in a fresh clone of ``764fb35`` (layouts of
+``3ae8663``), and the cell and hold census from ``scripts/hold_cells.py`` on
+the same layouts (``r14/release13_hold_cells.csv``).
 Power is the sign-off's TT workload figure and an estimate, as are the
 slacks, since the SRAMs have a typical-only view.
 
@@ -117,12 +116,12 @@ slacks, since the SRAMs have a typical-only view.
      - 0.57% / 0.54%
      - 0.56% / 0.56%
      - 1.71% / 1.74%
-     - not measured when this was written
+     - 1.71% / 1.74%
    * - Power at TT, workload
      - 18.95 mW
      - 19.03 mW
      - 161.13 mW
-     - not measured when this was written
+     - 161.92 mW
    * - Setup at SS / hold
      - +43.8 / +12.4 ps
      - +45.8 / +13.6 ps
@@ -135,6 +134,25 @@ after the top's mean, against 6 to 17 ps in release 1.2, so that the
 ingress ports, whose budgets count from the top's mean, need more delay
 into the slices. ``flow/mre_top/cts_post.tcl`` delays a slice's clock pin
 only where its registers run early. This is listed as open.
+
+Release run
+-----------
+
+A fresh clone of ``764fb35`` with an empty build folder built both levels
+and ran each level's whole sign-off with ``--release``, then ``make checks``
+and ``make handoff`` (the steps of ``make signoff``, run one by one so that
+release 1.4's run could go beside the top's):
+
+::
+
+   SIGNOFF PASS mre_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS mre_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   flat_timing: func setup_ss worst slack 121.0 ps at u_unicast.north_q[1]$_DFFE_PP_/D
+   flat_timing: func hold_ff worst slack 14.0 ps at u_slice0/u_hol.head_q[250]$_DFF_P_/D
+   coupled_timing: PASS every class meets setup at SS and hold at SS and FF with coupling, 2 modes
+   ir_sum: VDD       1.71     0.65    2.37     3.00  pass
+   ir_sum: VSS       1.74     0.60    2.34     3.00  pass
+   checks: PASS
 
 Hold budgets of the slice
 -------------------------
@@ -149,7 +167,7 @@ The 10 ps margin of the derivation is kept for 132 of the 158 budgets; the
 other 26 keep 0.5 to 9 ps. The check says FAIL for those 26, because it
 holds the margin. The budgets were not derived again, because the slice
 would then have to be laid out again. The flat timing check of the release
-run (``make checks``) times hold at FF across both levels.
+run passed hold at FF across both levels (+14.0 ps).
 
 Deck DRC windows
 ----------------
@@ -165,7 +183,9 @@ Commands
 
 ::
 
-   make signoff SIGNOFF_ARGS=--release      # fresh clone of 70edeea, empty build folder
+   make final-slice views-slice picture-slice layout-top   # fresh clone of 764fb35, empty build folder
+   make signoff-slice signoff-top SIGNOFF_ARGS=--release
+   make checks
    make handoff HANDOFF_RUN="r14"
    make slice-hold-budget-check
    make -j2 drc-review DRC_LEVEL=mre_slice DRC_SEEDS="2 3 4 5 6 7" DRC_JOBS=2
@@ -175,4 +195,6 @@ Not checked
 
 The spare cells themselves are not simulated: the census checks their
 connections, and sign-off checks the netlists with them in. The spare flops'
-scan coverage is nil until an ECO uses one.
+scan coverage is nil until an ECO uses one. The slice's early sign-off on its
+placed DEF (a CI step) fails, because the spare flops have no clock until
+the tree is built; it was not run before the release and is listed open.

@@ -134,14 +134,13 @@ modes, on extracted parasitics. Hold stayed at +17 ps at FF throughout.
      - 0
      -
 
-The own timing holds pins to the Liberty's 320 ps transition limit; sign-off's
-electrical check passed the first base's ECO with its one pin. On the final
-base release 1.4 misses setup by 20.5 ps on two paths into the discard
-registers (``spare_*_flop``) and 13 pins' slew. With metal alone, a path can
-only be mended by taking other spares, which the router reaches or not
-depending on the held wiring; the spare plan puts 95 gates within 30 um of
-the arbiter and the crossbar's south edge, and the change needs about 88
-there. This stays listed as a missed target with these figures.
+The own timing holds pins to the Liberty's 320 ps transition limit. On the
+final base it shows setup -20.5 ps on two paths into the discard registers
+and 13 pins over the limit; sign-off's extraction gives +11.7 ps of setup
+and six pins over the limit (worst 373 ps). With metal alone, a path can only
+be mended by taking other spares, which the router reaches or not depending
+on the held wiring; the spare plan puts 95 gates within 30 um of the arbiter
+and the crossbar's south edge, and the change needs about 88 there. This stays listed as a missed target with these figures.
 
 Sign-off
 --------
@@ -178,8 +177,30 @@ patched netlist equal to the patched RTL's synthesis, the renamed spare flops
 included. ``rtl``, ``bench``, ``mutants`` and ``drc`` had not reported when
 it was stopped.
 
-On the final base, the whole run of ``signoff/mre_top_eco.toml`` runs in the
-release build of this record and had not reported when it was written.
+On the final base, the whole run in the fresh clone of ``764fb35`` (with
+``--record``, beside release 1.3's top run) said:
+
+::
+
+   PASS  frozen       13 of 13 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  rtl          6 of 6 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  bench        16 of 16 items passed
+   PASS  mutants      2 of 2 items passed
+   FAIL  electrical   11 of 13 items passed
+           fail slew/func/SS: 6 pins over; worst spare_10_oai_0/A1 0.3731 ns (at most 0.32)
+   SIGNOFF FAIL mre_top_eco (not signed off): 29 passed; failed: electrical
+
+Sign-off's setup slack is +11.7 ps and hold +15.9 ps, power 161.94 mW at TT
+(161.92 mW for release 1.3) and the IR drop the base's (1.71% / 1.74%).
+``frozen`` found no change of the base's layers, pins, pin order, outline,
+ports or clock tree, nor on V0, V7 to V9, M8 and M9; its figures give
+``nets_rerouted`` 288 and ``cells_added`` 3, which no item of the check
+counted as a change and which this record does not explain. The slices are
+release 1.3's: the same slice views, abstract and GDS, and the slice's whole
+run of the same clone stands for them (``levels``).
 
 The bench of release 1.4 (``designs/mre_top_eco.json``) passed
 ``design``, ``bench``, ``coverage`` (lines 97.4%, branches 99.5%) and
@@ -190,10 +211,10 @@ checks.
 Deck DRC windows
 ----------------
 
-``scripts/eco_windows.py`` counts the windows of a sign-off run's deck DRC
-that the ECO's changed wiring crosses. The whole run of the final base had
-not reported when this was written, so no window of release 1.4 has been
-counted. No further top seeds ran.
+The whole run's deck DRC passed on 342 windows of the top, and
+``scripts/eco_windows.py`` finds that 70 of them cross the ECO's changed
+wiring. No further top seeds ran, so the other windows that the changed
+wiring crosses have not been checked by the deck.
 
 Commands
 --------

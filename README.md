@@ -22,26 +22,26 @@ metal-only change of release 1.3's top (run r15): 166 spares, the masks of
 M1 to M5 and V1 to V4, no cell added, moved or resized, and the slices
 unchanged.
 
-Release 1.3 is commit `3ae8663`, and release 1.4 adds the commits after it
-up to this one (the RTL and bench patches `c9c2ea9` and `695edb6`, the ECO
-flow `525e480`, its sign-off settings `764fb35`). Neither is signed off yet:
+Release 1.3 is commit `3ae8663` (run r14). A fresh clone of `764fb35`,
+whose layouts are `3ae8663`'s, with an empty build folder said SIGNOFF PASS
+for `mre_slice` (29 checks) and for `mre_top` (30 checks) with the release
+bars, and the own checks passed whole (`make checks`: flat timing, coupled
+timing, the glitch screen, the summed IR drop of 2.37% / 2.34% among them).
+`make handoff` wrote the hand-off views, the spare maps included, from the
+same build. The release runs of `b3822ee` and `70edeea` had failed the top's
+clock checks on the spare flops' clocks, which `3ae8663` mends (run r14).
 
-- Release 1.3: the slice said SIGNOFF PASS with the release bars in a fresh
-  clone of `70edeea`, whose slice is the same as `3ae8663`'s. The top failed
-  `clocks` in the release runs of `b3822ee` and `70edeea` (the spare flops'
-  clock edges, then one register's edge at 61.6 ps against 60 ps); every
-  other check of `70edeea`'s top run that reported passed. The mended top of
-  `3ae8663` passes `clocks`, `slack`, `electrical`, `size` and `placement`.
-  Its whole run with the release bars, `make checks` and the hand-off run
-  in a fresh clone of `764fb35` and had not reported when this was written.
-- Release 1.4: the ECO is metal-only and its mapping is proved against the
-  patched RTL by simulation (`make eco-map`) and, on the first base, by
-  sign-off's `equiv`, with `frozen`, `slack` and `electrical` passing there.
-  On the final base it misses setup by 20.5 ps on two paths into the discard
-  registers and 13 pins' transition limit in the ECO's own timing, and it
-  changes M1 to M7 instead of M1 to M5, because the router reached fewer
-  spares beside the arbiter (run r15, Timing closure). Its whole sign-off
-  runs in the same fresh clone.
+Release 1.4 is commit `764fb35` with the records of this one (run r15). Its
+whole sign-off (`signoff/mre_top_eco.toml`, with `--record`) in the same
+fresh clone said SIGNOFF FAIL on one check: `electrical`, six pins over the
+320 ps transition limit at SS (worst 373 ps, the select inputs of egress 6's
+discard logic). The other 29 checks passed, among them `frozen` (the base's
+layers, pins, outline, ports and clock tree unchanged, and V0, V7 to V9, M8,
+M9 untouched), `equiv` against the patched RTL's synthesis, `rtl` against the
+patched RTL, `slack` (+11.7 ps setup, +15.9 ps hold), `clocks`, `bench`,
+`coverage`, `mutants` and `drc`. Release 1.4 is therefore not signed off; the
+miss stays listed with its cause (run r15, Timing closure). CI fails one step,
+the slice's early sign-off on its placed DEF (see below).
 
 ## Release 1.2
 ## Release 1.2
@@ -150,14 +150,19 @@ the spine (r10).
 
 Open and not checked:
 
-- Release 1.3's and 1.4's whole sign-off runs, own checks and hand-off on
-  the final base (above).
-- Release 1.4's timing on the final base: setup -20.5 ps on two paths into
-  the discard registers and 13 pins over the transition limit (own timing,
-  r15); the best figure was +40.1 ps with one pin 12 ps over, on the first
-  base. What limits it is the number of spares the router can reach beside
-  the arbiter and the crossbar's south edge. Listed as a missed target after
-  three attempts.
+- Release 1.4's transition limit: six pins over 320 ps at SS in its whole
+  run (worst 373 ps). Its own timing on the final base showed setup -20.5 ps
+  on two paths into the discard registers, which sign-off's extraction puts
+  at +11.7 ps. The best figure, on the first base, was one pin 12 ps over
+  in the own timing. What limits it is the number of spares that the router
+  can reach beside the arbiter and the crossbar's south edge. Listed as a
+  missed target after three attempts (r15).
+- CI: `signoff run --early` on the placed slice fails `constrained`, because
+  the 38 spare flops are connected to their clock only after the tree (38
+  register clock pins without a clock). Hanging them on the clock root at
+  placement and taking them off before the tree was tried: it moved the
+  slice's placement and tree, so it belongs to a new base and was not taken
+  into release 1.3. The other 17 CI steps pass.
 - The ECO changes M1 to M7 and V1 to V6 on the final base (nine masks on the
   first); nets with wire above M3 change there when a dead end is cut or a
   branch added. New wire keeps the LEF's spacing but not the router's
