@@ -18,9 +18,9 @@ SLICE_ORFS = $(ORFS) DESIGN_CONFIG=$(SLICE_FLOW)/config.mk WORK_HOME=$(CURDIR)/$
 SLICE_FLOORPLAN_SCRIPTS = $(addprefix flow/mre_slice/,config.mk floorplan.tcl pins.tcl macros.tcl pdn.tcl) \
                           flow/common/scan_swap.tcl flow/common/check_layout.tcl
 SLICE_PLACE_SCRIPTS = flow/mre_slice/config.mk flow/mre_slice/stitch.tcl flow/mre_slice/place_post.tcl flow/common/scan_stitch.tcl tools/tools.mk \
-                      flow/common/spares.tcl scripts/spare_plan.py \
+                      flow/common/spares.tcl flow/common/spare_clock_root.tcl scripts/spare_plan.py \
                       flow/common/timing_report.tcl flow/common/check_layout.tcl scripts/check_floorplan.py
-SLICE_CTS_SCRIPTS = $(addprefix flow/mre_slice/,cts.mk cts_pre.tcl cts_post.tcl ram_drivers.tcl) constraints/mre_slice_flow.sdc flow/common/scan_restitch.tcl \
+SLICE_CTS_SCRIPTS = flow/common/spare_clock_root.tcl $(addprefix flow/mre_slice/,cts.mk cts_pre.tcl cts_post.tcl ram_drivers.tcl) constraints/mre_slice_flow.sdc flow/common/scan_restitch.tcl \
                     flow/common/spare_clocks.tcl \
                     flow/common/coupled_repair.tcl $(LAYOUT_CROSSTALK_MODEL_TCL) \
                     $(addprefix flow/common/,macro_clock_detach.tcl macro_clock_attach.tcl macro_clock_report.tcl)

@@ -468,7 +468,12 @@ ties are dont_touch, so repair, resizing and buffer removal keep them. The
 flops are not dont_touch, because each one is clocked from the clock leaf of
 its nearest register once the tree is built (``flow/common/spare_clocks.tcl``).
 The tree builder therefore never sees them, and an ECO that uses a spare flop
-leaves the tree as it is. An unused spare flop holds its tied data input, and
+leaves the tree as it is. In the slice, the spare flops hang on the clock
+root from the end of detailed placement until the tree's pre-build step
+takes them off (``flow/common/spare_clock_root.tcl``), so that the placed
+block, which CI's early sign-off reads, has no unclocked register. No
+placement step sees these pins, and the slice's final layout is the same
+with and without them. An unused spare flop holds its tied data input, and
 its output is open.
 
 Every control register must have a spare of each kind within 20 um in the

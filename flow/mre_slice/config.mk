@@ -49,6 +49,8 @@ export MAX_ROUTING_LAYER = M5
 # 0.5 spreads them enough that global routing keeps its reserve.
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(SLICE_FLOW)/stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(SLICE_FLOW)/place_post.tcl
+# Spare flops on the clock root from detailed placement to the tree
+export POST_DETAIL_PLACE_TCL = $(COMMON_FLOW)/spare_clock_root.tcl
 export PLACE_DENSITY = 0.5
 export COMMON_FLOW
 
