@@ -277,12 +277,14 @@ def build(patch):
             new_decrement_n = inverter(f"decrement_true{egress}", new_decrement_n, first=True)
         patch.move_loads(decrement[1], new_decrement_n)
 
-    # Discard register beside each valid register, loaded with the grants:
+    # Discard register beside each valid register, loaded with the grants.
+    # The load and keep selects reach eight gates along the crossbar, so each
+    # comes from a strong buffer (a BUFx2 on the load gave 412 ps at SS).
     # discard_next = phase1 & ~reset ? drop : (~phase1 & ~reset ? discard : 0)
     valid_registers = [design.registers[f"u_crossbar.out_valid_q[{egress}]"] for egress in range(8)]
     load_n = nand("load_n", phase1, reset_n)
     load_inverted = inverter("load_inverted", load_n)
-    load = gate("load", ("strong_buffer", {"A": load_inverted}), ("buffer", {"A": load_inverted}), near=valid_registers)
+    load = gate("load", ("strong_buffer", {"A": load_inverted}), near=valid_registers)
     keep_inverted = inverter("keep_inverted", phase1_or_reset)
     keep = gate("keep", ("strong_buffer", {"A": keep_inverted}), near=valid_registers)
     for egress in range(8):

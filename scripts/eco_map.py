@@ -183,6 +183,7 @@ class Patch:
         self.moves = []
         self.found = {}
         self.index = {}
+        self.skipped = []
 
     def build_index(self):
         for net in list(self.design.drivers):
@@ -281,10 +282,13 @@ class Patch:
             gate.update(spare=name, kind=kind, pins=pins, output=OUTPUTS[kind], distance=distance)
 
 
-    def repeat(self, length, prefix="", halfway=False):
+    def repeat(self, length, prefix="", halfway=False, weak=False):
         """Give each new net that spans more than length (um) from its driver a
         strong buffer at the centre of its loads, or half-way there, which then
-        drives them"""
+        drives them. With weak, a net driven by any kind but a strong buffer is
+        measured by the half perimeter of the box round its driver and loads,
+        which grows with its wire where it has several loads, and its repeater
+        is the nearest free buffer within WEAK_REACH um of the driver."""
         loads = defaultdict(list)
         for index, gate in enumerate(self.gates):
             for pin, signal in gate["pins"].items():
@@ -301,17 +305,42 @@ class Patch:
             points = [self.design.places[self.gates[item[1]]["spare"]] if item[0] == "gate" else self.design.places[item[1]]
                       for item in loads[index]]
             span = max(math.dist(driver, point) for point in points)
+            if weak:
+                if self.gates[index]["kind"] == "strong_buffer":
+                    continue
+                xs = [x for x, _ in points + [driver]]
+                ys = [y for _, y in points + [driver]]
+                span = max(xs) - min(xs) + max(ys) - min(ys)
             if span <= length:
                 continue
             centre = (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
+            if weak:
+                # Beside the weak driver, which then sees a short wire, while
+                # the repeater drives the long one
+                centre = driver
             if halfway:
                 centre = ((centre[0] + driver[0]) / 2, (centre[1] + driver[1]) / 2)
+            # A strong buffer where one lies within a quarter of the span of
+            # the repeater's place, else the nearer of a BUFx2 and an XOR2x2
+            # whose other input stays on its tie-low (a buffer of drive x2)
             kind = "strong_buffer" if self.free["strong_buffer"] else "buffer"
             spare, distance = self.claim(kind, centre)
+            reach = WEAK_REACH if weak else span / 4
+            if spare is None or distance > reach:
+                near = [(self.claim(other, centre), other) for other in ("buffer", "xor")]
+                near = [((name, far), other) for (name, far), other in near if name and far <= reach]
+                if near:
+                    (spare, distance), kind = min(near, key=lambda item: item[0][1])
             if spare is None:
+                continue
+            if weak and distance > reach:
+                # A repeater that far from its place would lengthen the net
+                self.skipped.append(f"{self.gates[index]['label']} {span:.0f} um (the nearest free buffer is {distance:.0f} um off)")
                 continue
             self.take(kind, spare)
             label = f"{self.gates[index]['label']}_repeated"
+            while any(gate["label"] == label for gate in self.gates):
+                label += "_again"
             self.gates.append({"choices": [(kind, {"A": ("gate", index)})], "near": None, "label": label, "first": False,
                                "spare": spare, "kind": kind, "pins": {"A": ("gate", index)}, "output": OUTPUTS[kind],
                                "distance": distance})
@@ -325,6 +354,9 @@ class Patch:
             added.append(f"{self.gates[index]['label']} {span:.0f} um")
         return added
 
+
+# um from a weak driver within which its repeater must lie
+WEAK_REACH = 20.0
 
 OUTPUTS = {"flop": "QN", "tie_high": "H", "tie_low": "L"}
 OUTPUTS = defaultdict(lambda: "Y", OUTPUTS)
@@ -393,6 +425,9 @@ def main():
     parser.add_argument("--change", required=True, help="Python file that describes the change")
     parser.add_argument("--exclude", help="spares not to use, one name a line, # for comments")
     parser.add_argument("--repeat", type=float, default=60.0, help="um of a new net's span beyond which it gets a repeater")
+    parser.add_argument("--repeat-weak", type=float,
+                        help="um of the half perimeter round a new net's driver and loads beyond which a net driven "
+                             "by any kind but a strong buffer gets a repeater")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -420,6 +455,12 @@ def main():
     for prefix, length in getattr(change, "REPEAT", {}).items():
         repeated += patch.repeat(length, prefix)
     print(f"eco_map: {len(repeated)} new nets over {args.repeat:g} um get a repeater: {', '.join(repeated)}")
+    if args.repeat_weak is not None:
+        repeated = patch.repeat(args.repeat_weak, weak=True)
+        print(f"eco_map: {len(repeated)} new nets from weak drivers over {args.repeat_weak:g} um of half perimeter "
+              f"get a repeater: {', '.join(repeated)}")
+        if patch.skipped:
+            print(f"eco_map: {len(patch.skipped)} such nets get none: {', '.join(patch.skipped)}")
 
     # Write the edits: new nets for the gate outputs, spare pins off their ties
     new_nets = {index: f"eco_{gate['label']}" for index, gate in enumerate(patch.gates)}

@@ -40,6 +40,10 @@ $(ECO)/synth/mre_top.v: $(ECO_SRC)/stamp $(TOP_SLICE)/mre_slice.lef constraints/
 # and a simulation of the patched netlist against the change's own terms
 # New nets that span more than this many um get a strong repeater
 ECO_REPEAT = 180
+# A new net from any kind but a strong buffer gets one where the box round
+# its driver and loads exceeds this many um in half perimeter: an x1 gate
+# or BUFx2 reached 322 to 412 ps of transition at SS over 120 to 170 um
+ECO_REPEAT_WEAK = 120
 ECO_MAP_LIBS = $(SYNTH_LIBS) $(TOP_SLICE)/mre_slice_ss.lib
 .PHONY: eco-map
 eco-map: $(ECO)/map/edits.txt
@@ -49,7 +53,7 @@ $(ECO)/map/edits.txt: $(CURDIR)/$(TOP)/final/mre_top.def eco/egress_drop_map.py 
 	@mkdir -p $(@D)
 	@$(PYTHON) scripts/eco_map.py --netlist $(TOP)/final/mre_top.v --def $(TOP)/final/mre_top.def \
 	  --spares $(TOP)/final/spare_map.csv $(foreach lib,$(ECO_MAP_LIBS),--lib $(lib)) \
-	  --change eco/egress_drop_map.py --exclude eco/egress_drop_exclude.txt --repeat $(ECO_REPEAT) --out $(@D) > $(@D)/map.log 2>&1; status=$$?; \
+	  --change eco/egress_drop_map.py --exclude eco/egress_drop_exclude.txt --repeat $(ECO_REPEAT) --repeat-weak $(ECO_REPEAT_WEAK) --out $(@D) > $(@D)/map.log 2>&1; status=$$?; \
 	  grep -v '^eco_map: found' $(@D)/map.log; test $$status -eq 0 || (rm -f $@; exit 1)
 
 # Release 1.4 from the routed release 1.3 top: sources, synthesis, the
