@@ -32,11 +32,11 @@ mre_top_eco,core_area_um2,166178
 mre_top_eco,die_area_um2,166240
 mre_top_eco,excepted_endpoints,2791
 mre_top_eco,exceptions,28
-mre_top_eco,hold_slack_ns,0.015896
+mre_top_eco,hold_slack_ns,0.015901
 mre_top_eco,max_delays_ns,11.176
 mre_top_eco,period_ns,1.176
-mre_top_eco,power_mw,161.938
-mre_top_eco,setup_slack_ns,0.011693
+mre_top_eco,power_mw,161.939
+mre_top_eco,setup_slack_ns,0.023264
 mre_top_eco,synth_cells,9047
 mre_top_eco,timed_endpoints,16956
-mre_top_eco,wire_length_um,406835
+mre_top_eco,wire_length_um,406882

@@ -43,7 +43,7 @@ spare_01_oai_1,OAI21x1_ASAP7_75t_R,oai,1,131.868,105.300,used
 spare_01_strong_buffer_0,BUFx6f_ASAP7_75t_R,strong_buffer,1,132.246,104.490,used
 spare_01_tie_high_0,TIEHIx1_ASAP7_75t_R,tie_high,1,129.978,106.380,used
 spare_01_tie_low_0,TIELOx1_ASAP7_75t_R,tie_low,1,131.436,106.380,free
-spare_01_xor_0,XOR2x2_ASAP7_75t_R,xor,1,131.112,105.840,free
+spare_01_xor_0,XOR2x2_ASAP7_75t_R,xor,1,131.112,105.840,used
 spare_02_aoi_0,AOI21x1_ASAP7_75t_R,aoi,2,133.218,120.690,used
 spare_02_aoi_1,AOI21x1_ASAP7_75t_R,aoi,2,135.108,120.690,used
 spare_02_buffer_0,BUFx2_ASAP7_75t_R,buffer,2,130.518,120.150,used
@@ -65,7 +65,7 @@ spare_02_oai_1,OAI21x1_ASAP7_75t_R,oai,2,132.678,121.500,used
 spare_02_strong_buffer_0,BUFx6f_ASAP7_75t_R,strong_buffer,2,132.732,120.420,used
 spare_02_tie_high_0,TIEHIx1_ASAP7_75t_R,tie_high,2,130.194,122.310,free
 spare_02_tie_low_0,TIELOx1_ASAP7_75t_R,tie_low,2,133.056,122.040,free
-spare_02_xor_0,XOR2x2_ASAP7_75t_R,xor,2,130.626,122.310,free
+spare_02_xor_0,XOR2x2_ASAP7_75t_R,xor,2,130.626,122.310,used
 spare_03_aoi_0,AOI21x1_ASAP7_75t_R,aoi,3,170.694,121.500,free
 spare_03_aoi_1,AOI21x1_ASAP7_75t_R,aoi,3,172.530,122.040,free
 spare_03_buffer_0,BUFx2_ASAP7_75t_R,buffer,3,168.804,121.500,used
@@ -87,7 +87,7 @@ spare_03_oai_1,OAI21x1_ASAP7_75t_R,oai,3,169.776,122.310,free
 spare_03_strong_buffer_0,BUFx6f_ASAP7_75t_R,strong_buffer,3,169.452,121.500,used
 spare_03_tie_high_0,TIEHIx1_ASAP7_75t_R,tie_high,3,167.994,123.390,free
 spare_03_tie_low_0,TIELOx1_ASAP7_75t_R,tie_low,3,169.506,123.390,free
-spare_03_xor_0,XOR2x2_ASAP7_75t_R,xor,3,168.912,122.580,free
+spare_03_xor_0,XOR2x2_ASAP7_75t_R,xor,3,168.912,122.580,used
 spare_04_aoi_0,AOI21x1_ASAP7_75t_R,aoi,4,137.268,170.100,used
 spare_04_aoi_1,AOI21x1_ASAP7_75t_R,aoi,4,138.942,170.100,used
 spare_04_buffer_0,BUFx2_ASAP7_75t_R,buffer,4,135.756,169.830,used
@@ -109,7 +109,7 @@ spare_04_oai_1,OAI21x1_ASAP7_75t_R,oai,4,136.296,170.640,used
 spare_04_strong_buffer_0,BUFx6f_ASAP7_75t_R,strong_buffer,4,136.890,169.830,used
 spare_04_tie_high_0,TIEHIx1_ASAP7_75t_R,tie_high,4,134.406,171.720,free
 spare_04_tie_low_0,TIELOx1_ASAP7_75t_R,tie_low,4,135.972,171.720,free
-spare_04_xor_0,XOR2x2_ASAP7_75t_R,xor,4,135.540,171.180,free
+spare_04_xor_0,XOR2x2_ASAP7_75t_R,xor,4,135.540,171.180,used
 spare_05_aoi_0,AOI21x1_ASAP7_75t_R,aoi,5,133.380,179.280,used
 spare_05_aoi_1,AOI21x1_ASAP7_75t_R,aoi,5,134.838,179.550,used
 spare_05_buffer_0,BUFx2_ASAP7_75t_R,buffer,5,131.436,179.280,used
@@ -153,7 +153,7 @@ spare_06_oai_1,OAI21x1_ASAP7_75t_R,oai,6,166.482,183.870,used
 spare_06_strong_buffer_0,BUFx6f_ASAP7_75t_R,strong_buffer,6,167.346,183.060,used
 spare_06_tie_high_0,TIEHIx1_ASAP7_75t_R,tie_high,6,164.970,184.950,free
 spare_06_tie_low_0,TIELOx1_ASAP7_75t_R,tie_low,6,166.482,184.950,free
-spare_06_xor_0,XOR2x2_ASAP7_75t_R,xor,6,165.726,184.140,free
+spare_06_xor_0,XOR2x2_ASAP7_75t_R,xor,6,165.726,184.140,used
 spare_07_aoi_0,AOI21x1_ASAP7_75t_R,aoi,7,141.156,248.940,used
 spare_07_aoi_1,AOI21x1_ASAP7_75t_R,aoi,7,143.586,248.940,used
 spare_07_buffer_0,BUFx2_ASAP7_75t_R,buffer,7,139.212,248.940,free
@@ -178,7 +178,7 @@ spare_07_tie_low_0,TIELOx1_ASAP7_75t_R,tie_low,7,142.452,251.100,free
 spare_07_xor_0,XOR2x2_ASAP7_75t_R,xor,7,139.752,249.750,free
 spare_08_aoi_0,AOI21x1_ASAP7_75t_R,aoi,8,133.488,251.100,used
 spare_08_aoi_1,AOI21x1_ASAP7_75t_R,aoi,8,135.378,251.100,used
-spare_08_buffer_0,BUFx2_ASAP7_75t_R,buffer,8,133.272,251.370,used
+spare_08_buffer_0,BUFx2_ASAP7_75t_R,buffer,8,133.272,251.370,free
 spare_08_flop_0,DFFHQNx1_ASAP7_75t_R,flop,8,134.730,250.830,free
 spare_08_flop_1,DFFHQNx1_ASAP7_75t_R,flop,8,134.730,251.640,free
 spare_08_flop_2,DFFHQNx1_ASAP7_75t_R,flop,8,135.432,251.910,used
@@ -222,7 +222,7 @@ spare_09_tie_low_0,TIELOx1_ASAP7_75t_R,tie_low,9,159.570,251.370,free
 spare_09_xor_0,XOR2x2_ASAP7_75t_R,xor,9,159.354,251.640,free
 spare_10_aoi_0,AOI21x1_ASAP7_75t_R,aoi,10,133.110,309.420,used
 spare_10_aoi_1,AOI21x1_ASAP7_75t_R,aoi,10,135.648,309.690,used
-spare_10_buffer_0,BUFx2_ASAP7_75t_R,buffer,10,131.814,309.420,free
+spare_10_buffer_0,BUFx2_ASAP7_75t_R,buffer,10,131.814,309.420,used
 spare_10_flop_0,DFFHQNx1_ASAP7_75t_R,flop,10,132.030,310.230,used
 spare_10_flop_1,DFFHQNx1_ASAP7_75t_R,flop,10,132.678,309.960,used
 spare_10_flop_2,DFFHQNx1_ASAP7_75t_R,flop,10,134.244,309.960,free
@@ -238,7 +238,7 @@ spare_10_nor_0,NOR2x1_ASAP7_75t_R,nor,10,134.730,308.610,used
 spare_10_nor_1,NOR2x1_ASAP7_75t_R,nor,10,131.706,309.150,used
 spare_10_oai_0,OAI21x1_ASAP7_75t_R,oai,10,130.950,309.960,used
 spare_10_oai_1,OAI21x1_ASAP7_75t_R,oai,10,132.246,309.960,used
-spare_10_strong_buffer_0,BUFx6f_ASAP7_75t_R,strong_buffer,10,132.084,309.420,free
+spare_10_strong_buffer_0,BUFx6f_ASAP7_75t_R,strong_buffer,10,132.084,309.420,used
 spare_10_tie_high_0,TIEHIx1_ASAP7_75t_R,tie_high,10,130.518,311.040,free
 spare_10_tie_low_0,TIELOx1_ASAP7_75t_R,tie_low,10,132.030,311.040,free
 spare_10_xor_0,XOR2x2_ASAP7_75t_R,xor,10,131.328,310.230,free
