@@ -348,10 +348,11 @@ Release 1.4: the egress drop
 Release 1.4 adds the ``EGRESS_DROP`` register (the interface specification,
 sections APB and Egress drop). No port changes, and the slices are release
 1.3's. Its top differs from release 1.3's in metal and vias alone: no cell
-was added, removed, moved or resized, and the masks that change are M1, V1,
-M2, V2, M3, V3, M4, V4 and M5 (run r15). V0, V5 to V9 and M6 to M9 are
-release 1.3's. 166 of the top's 374 spare cells are in use, and the top's
-spare map marks them ``used``. For the hand-off of release 1.4, give
+was added, removed, moved or resized, and the masks that change are M1 to
+M7 and V1 to V6, thirteen in all (run r15). V0, V7 to V9, M8 and M9 are
+release 1.3's. 175 of the top's 374 spare cells are in use (172 as gates
+and buffers, three tie-high cells), and the top's spare map marks them
+``used``. For the hand-off of release 1.4, give
 ``make handoff`` the ECO's final stage:
 ``make handoff HANDOFF_TOP_FINAL=build/eco/final``.
 

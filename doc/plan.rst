@@ -483,9 +483,11 @@ the cell and the ties of every spare, and the stage fails if one spare is
 lost, resized or connected. It also writes the spare map of the hand-off.
 
 Release 1.4 puts ``EGRESS_DROP`` onto the top's spares as a metal-only
-change (``make eco``, run r15). It uses 166 of the 374, with all 16 of its
-flops taken from clusters beside the register block and the crossbar, and
-changes M1 to M5 and the vias between them.
+change (``make eco``, run r15). It uses 175 of the 374 (three of them
+tie-high cells), with all 16 of its flops taken from clusters beside the
+register block and the crossbar, and XOR2x2 cells with one input on their
+tie serving as buffers where no buffer is near. It changes M1 to M7 and the
+vias between them.
 
 Floorplan
 ---------

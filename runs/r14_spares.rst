@@ -74,6 +74,34 @@ spare flops, in three steps:
   sign-off run of those checks, which recorded its figures (commit
   ``3ae8663``).
 
+Rebuilt on a new machine
+------------------------
+
+The build machine was replaced after the release runs above. In a new
+checkout of ``1574b62`` with an empty build folder, ``make final-slice
+views-slice picture-slice`` and ``make layout-top`` built both levels again
+(12 and 13 minutes at six and four threads). The spare maps equal
+``r14/mre_slice_spares.csv`` and ``r14/mre_top_spares.csv``, and the whole
+runs ``make signoff-slice signoff-top SIGNOFF_ARGS=--release``, which compare
+every recorded figure with runs/signoff.csv, said:
+
+::
+
+   SIGNOFF PASS mre_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS mre_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+``make checks`` passed whole on the same build, with the figures of the
+table below (flat setup +121.0 ps, hold at FF +14.0 ps, summed IR 2.37% /
+2.34%), and ``make handoff`` wrote the hand-off views.
+
+Commit ``76712e9`` then hung the slice's 38 spare flops on the clock root
+from the end of detailed placement until the tree's pre-build step takes
+them off again (``flow/common/spare_clock_root.tcl``). The slice built with
+it in a separate build folder has a final DEF with the same checksum as the
+one built without it, and its early sign-off on the placed DEF, a CI step
+that failed before, said ``SIGNOFF PARTIAL mre_slice (not signed off): 4
+passed``. Release 1.3's layouts therefore stand.
+
 Before and after
 ----------------
 
@@ -195,6 +223,6 @@ Not checked
 
 The spare cells themselves are not simulated: the census checks their
 connections, and sign-off checks the netlists with them in. The spare flops'
-scan coverage is nil until an ECO uses one. The slice's early sign-off on its
-placed DEF (a CI step) fails, because the spare flops have no clock until
-the tree is built; it was not run before the release and is listed open.
+scan coverage is nil until an ECO uses one. The slice's early sign-off on
+its placed DEF (a CI step) failed on the spare flops' clocks until commit
+``76712e9`` (see Rebuilt on a new machine).
