@@ -191,9 +191,14 @@ It is the earliest arrival at that pin over the eight slices at FF,
 measured flat on release 1.1's routed layouts, less 10 ps, and it stands
 at the end of both slice SDCs (``make slice-hold-budget`` writes it). The
 hand-off's slice SDCs carry these values, and the budget table gives their
-bound. Flat timing of both routed levels, with and without coupling, is
-what shows that the top meets them. The outer-edge inputs keep a hold
-budget of 0 ps, as the ports in front of them do.
+bound. Release 1.3's top gives an earliest arrival below the budget at
+two of these inputs, ``xbo_beat[53]`` (2.4 ps) and ``arb_gnt[4]`` (2.0 ps),
+and less than 10 ps above it at 41 more (``make slice-hold-budget-check``,
+run r14). Flat timing of both routed levels, with and without coupling, is
+what shows that hold is met across the hierarchy (+14.0 ps at FF in run
+r14): the slice's hold repair kept a 10 ps margin over its budgets. The
+outer-edge inputs keep a hold budget of 0 ps, as the ports in front of them
+do.
 
 Resets
 ------

@@ -186,25 +186,41 @@ Hold budgets of the slice
 -------------------------
 
 The slice's inner-edge hold budgets were derived from release 1.1's flat
-arrivals. ``make slice-hold-budget-check`` took the earliest arrival at each
-slice input from release 1.3's routed levels at FF and compared it with the
-committed budgets, writing nothing. Every committed budget lies at or below
-the new earliest arrival (the least gap is 0.5 ps, at ``xbo_beat[50]``), so
-the slice's hold repair met hold for every arrival that the top now gives.
-The 10 ps margin of the derivation is kept for 132 of the 158 budgets; the
-other 26 keep 0.5 to 9 ps. The check says FAIL for those 26, because it
-holds the margin. The budgets were not derived again, because the slice
-would then have to be laid out again. The flat timing check of the release
-run passed hold at FF across both levels (+14.0 ps).
+arrivals. ``make slice-hold-budget-check`` takes the earliest arrival at each
+slice input, over the eight copies, from release 1.3's routed levels at FF
+and compares it with the committed budgets, writing nothing. Run on the
+layouts rebuilt on the new machine (see Rebuilt on a new machine), it gives:
+
+* two committed budgets above the earliest arrival: ``xbo_beat[53]`` by
+  2.4 ps and ``arb_gnt[4]`` by 2.0 ps;
+* 43 of the 158 budgets less than the derivation's 10 ps margin below the
+  arrival (the next least gaps 0.8, 1.9 and 2.5 ps), so the check says FAIL
+  for 43 in each of the two slice SDCs.
+
+An earlier version of this record gave a least gap of 0.5 ps and 26 budgets
+under the margin; the run that made those figures is not on record, and
+this run, on the same layouts, does not give them.
+
+The budgets were not derived again, because the slice would then have to be
+laid out again. The old ones still hold where it counts: the flat timing
+check of the same layouts times every path across both levels at FF with
+the real arrivals, and its worst hold slack is +14.0 ps (inside a slice, at
+``u_hol.head_q[250]``), so the paths from the two inputs whose budget lies
+above the arrival meet hold by at least that much. The slice's hold repair
+kept a 10 ps margin over its budgets, which covers the 2.4 ps. The hand-off
+budgets are the committed ones, and the integration notes say that the top
+of release 1.3 meets them with these two exceptions.
 
 Deck DRC windows
 ----------------
 
-Two further seeds ran on release 1.3's slice (``make drc-review``, seeds 2
-and 3) and passed. With the whole run's, they drew 69 of its 168 windows
-(36, then 22 and 11 new). The other 27 seeds that the plan allowed for did
-not run: machine time went to the release runs. The other 99 windows have
-not been checked.
+Seeds 2 to 30 ran on release 1.3's slice (``make drc-review``, two at a
+time, about 7.5 minutes each) and all passed. With the whole run's, the 30
+runs drew 116 distinct windows of its 168 (``r14/release13_slice_drc_windows.txt``:
+36, then 22, 12, 7 and fewer new a seed, one a seed at the end). The
+plan's limit of 30 seeds was reached before every window came up. The
+reports name only the windows drawn, so the other 52 are known by count
+alone; they have not been checked.
 
 Commands
 --------
@@ -216,7 +232,7 @@ Commands
    make checks
    make handoff HANDOFF_RUN="r14"
    make slice-hold-budget-check
-   make -j2 drc-review DRC_LEVEL=mre_slice DRC_SEEDS="2 3 4 5 6 7" DRC_JOBS=2
+   make -j2 drc-review DRC_LEVEL=mre_slice DRC_SEEDS="$(seq -s ' ' 2 30)" DRC_JOBS=2
 
 Not checked
 -----------

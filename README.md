@@ -18,32 +18,33 @@ spine (374 spares), about 2% of each level's cells, placed over the logic and
 densest at the control registers (the plan, section Spare cells). Release
 1.4 adds the `EGRESS_DROP` register, which lets an egress whose downstream
 link has failed discard its copies instead of stalling every ingress, as a
-metal-only change of release 1.3's top (run r15): 166 spares, the masks of
-M1 to M5 and V1 to V4, no cell added, moved or resized, and the slices
-unchanged.
+metal-only change of release 1.3's top (run r15): 172 spares and three
+tie-high cells, the masks of M1 to M7 and V1 to V6, no cell added, removed,
+moved or resized, M8 and M9 untouched, and the slices unchanged.
 
-Release 1.3 is commit `3ae8663` (run r14). A fresh clone of `764fb35`,
-whose layouts are `3ae8663`'s, with an empty build folder said SIGNOFF PASS
+Release 1.3 is commit `3ae8663` (run r14). In this record it was built
+again on a new machine, in a new checkout of `1574b62` with an empty build
+folder: both layouts came out the same as in r14 (the same spare maps, and
+the same figures in sign-off's record), and the whole runs said SIGNOFF PASS
 for `mre_slice` (29 checks) and for `mre_top` (30 checks) with the release
-bars, and the own checks passed whole (`make checks`: flat timing, coupled
-timing, the glitch screen, the summed IR drop of 2.37% / 2.34% among them).
-`make handoff` wrote the hand-off views, the spare maps included, from the
-same build. The release runs of `b3822ee` and `70edeea` had failed the top's
-clock checks on the spare flops' clocks, which `3ae8663` mends (run r14).
+bars. Commit `76712e9` hangs the slice's spare flops on the clock root from
+detailed placement to the tree, so that CI's early sign-off of the placed
+slice finds no unclocked register; the slice's final DEF built with it has
+the same checksum as without it, so release 1.3's layouts stand.
 
-Release 1.4 is commit `764fb35` with the records of this one (run r15). Its
-whole sign-off (`signoff/mre_top_eco.toml`, with `--record`) in the same
-fresh clone said SIGNOFF FAIL on one check: `electrical`, six pins over the
-320 ps transition limit at SS (worst 373 ps, the select inputs of egress 6's
-discard logic). The other 29 checks passed, among them `frozen` (the base's
-layers, pins, outline, ports and clock tree unchanged, and V0, V7 to V9, M8,
-M9 untouched), `equiv` against the patched RTL's synthesis, `rtl` against the
-patched RTL, `slack` (+11.7 ps setup, +15.9 ps hold), `clocks`, `bench`,
-`coverage`, `mutants` and `drc`. Release 1.4 is therefore not signed off; the
-miss stays listed with its cause (run r15, Timing closure). CI fails one step,
-the slice's early sign-off on its placed DEF (see below).
+Release 1.4 is commit `bcb8798` (run r15): release 1.3's routed top with
+`EGRESS_DROP` mapped onto its spares by `14a4561` and routed in metal and
+vias alone, and its figures recorded. Its whole sign-off
+(`signoff/mre_top_eco.toml`) with the release bars said SIGNOFF PASS (31
+checks), among them `frozen` (the base's layers, pins, pin order, outline,
+ports and clock tree unchanged, and V0, V7 to V9, M8, M9 untouched), `equiv`
+against the patched RTL's synthesis, `rtl` against the patched RTL,
+`electrical` (13 of 13), `slack` (+23.3 ps setup, +15.9 ps hold), `clocks`,
+`bench`, `coverage`, `mutants` and `drc`. The slices are release 1.3's.
+The project's own checks on release 1.4's top do not all pass: flat setup
+misses by 8.7 ps, the coupled timing estimate by up to 245.8 ps, and the
+glitch screen on two nets (see the open items).
 
-## Release 1.2
 ## Release 1.2
 
 Release 1.2 is commit `b76f315`. It recovers the scan and hold cost of
@@ -103,7 +104,8 @@ timing views.
 | Hold buffers and delay cells per slice | half of release 1.1's at most (2,024), a fifth on SI hops (467) | 1,825, 143 on SI hops (release 1.1: 4,049 and 2,336) |
 | Hold buffers and delay cells of the top | fewer than release 1.1 | 834, 21 on SI hops (release 1.1: 1,411 and 583) |
 | Spare cells (release 1.3) | 1.5% to 4% of each level's cells | slice 323 (2.1%), top 374 (2.2%), every control register within 15.2 um (slice) and 45.1 um (top) of a spare of each kind (r14) |
-| ECO of release 1.4 | metal and vias only, M8 and M9 untouched | 167 spares used; M1 to M5 and V1 to V4 changed, no cell added, removed, moved or resized (r15) |
+| ECO of release 1.4 | metal and vias only, M8 and M9 untouched | 172 spares and 3 tie-high cells used; M1 to M7 and V1 to V6 changed, no cell added, removed, moved or resized (r15) |
+| Release 1.4 top setup at SS / hold at FF | 0 or better | +23.3 ps / +15.9 ps (r15) |
 
 ## What is closed and what is open
 
@@ -150,33 +152,35 @@ the spine (r10).
 
 Open and not checked:
 
-- Release 1.4's transition limit: six pins over 320 ps at SS in its whole
-  run (worst 373 ps). Its own timing on the final base showed setup -20.5 ps
-  on two paths into the discard registers, which sign-off's extraction puts
-  at +11.7 ps. The best figure, on the first base, was one pin 12 ps over
-  in the own timing. What limits it is the number of spares that the router
-  can reach beside the arbiter and the crossbar's south edge. Listed as a
-  missed target after three attempts (r15).
-- CI: `signoff run --early` on the placed slice fails `constrained`, because
-  the 38 spare flops are connected to their clock only after the tree (38
-  register clock pins without a clock). Hanging them on the clock root at
-  placement and taking them off before the tree was tried: it moved the
-  slice's placement and tree, so it belongs to a new base and was not taken
-  into release 1.3. The other 17 CI steps pass.
-- The ECO changes M1 to M7 and V1 to V6 on the final base (nine masks on the
-  first); nets with wire above M3 change there when a dead end is cut or a
-  branch added. New wire keeps the LEF's spacing but not the router's
-  wide-spacing rule to signal nets at 401 places; the clock nets keep their
-  rule.
+- Release 1.4's own checks (run r15): flat timing misses setup at SS by
+  8.7 ps on one path, from egress 6's drop flop through its buffer 95 um
+  away into the arbiter's credit counter; the coupled timing estimate puts
+  that path at -245.8 ps and `u_csr_core.read_data_q[0]` at -27.1 ps; and the
+  glitch screen fails two CSR write nets beside `_05179_`, a base net that
+  the ECO routed again on M5 for 55 um. Sign-off's slack and electrical
+  checks pass. What limits it is the number of free spares beside the
+  register block: no buffer is left within 20 um of the drop flops. Four
+  mappings were laid out on the final base (r15, Timing closure); this is
+  the best, and it stays listed as a missed target.
+- The ECO changes M1 to M7 and V1 to V6 (thirteen masks); nets with wire
+  above M3 change there when a dead end is cut or a branch added. New wire
+  keeps the LEF's spacing but not the router's wide-spacing rule to signal
+  nets at 401 places; the clock nets keep their rule.
 - The top's hold cost grew with the spares: 1,232 hold buffers and delay
   cells against 834 in release 1.2, because the tree clocks the slices'
   registers 22 to 31 ps after the top's mean (r14).
-- The slice's inner-edge hold budgets were not derived again. Every
-  committed budget lies at or below release 1.3's earliest arrival (least
-  gap 0.5 ps), but 26 of 158 keep less than the derivation's 10 ps margin
-  (`make slice-hold-budget-check`, r14).
-- Deck DRC windows of release 1.3's slice: two further seeds, 69 of 168
-  windows drawn; the plan's 30 seeds did not run. No top seeds ran.
+- The slice's inner-edge hold budgets were not derived again. On release
+  1.3's top two of them lie above the earliest arrival (`xbo_beat[53]` by
+  2.4 ps, `arb_gnt[4]` by 2.0 ps) and 43 of 158 keep less than the
+  derivation's 10 ps margin (`make slice-hold-budget-check`, r14). Flat
+  timing meets hold at FF across both levels with +14.0 ps.
+- Deck DRC windows of release 1.3's slice: 29 further seeds (2 to 30)
+  passed and, with the whole run's, drew 116 of its 168 windows
+  (`r14/release13_slice_drc_windows.txt`); the reports name only the windows
+  drawn, so the other 52 are known by count alone and were not checked. On
+  release 1.4's top one further seed (2) passed; with the release run's, 94
+  drawn windows cross the ECO's changed wiring. The other windows of the
+  top were not checked.
 
 - The deck DRC of a sign-off run checks a sample of windows. Release 1.2's
   whole runs drew 36 of the slice's 168 windows and 342 of the top's 1,710.
