@@ -40,10 +40,9 @@ all: place-slice views-slice $(if $(wildcard flow/mre_top/rules.mk),place-top)
 
 # Every result from the committed files: both layouts to GDS with the top's
 # hold ECO, the slice's whole sign-off beside the top's layout, the top's
-# whole sign-off, which reads the slice's verdict, release 1.4's metal-only
-# ECO of the top with its own whole sign-off, and the own checks. It ends
-# with one verdict line for each level, the ECO and the own checks.
-# SIGNOFF_ARGS goes to both whole runs, for example --release --record.
+# whole sign-off, which reads the slice's verdict, and the own checks. It
+# ends with one verdict line for each level and the own checks.
+# SIGNOFF_ARGS goes to both whole runs, for example --release.
 SIGNOFF_ARGS ?=
 signoff:
 	@echo "== signoff: both levels from the committed files, then the own checks"
@@ -53,10 +52,9 @@ signoff:
 	  $(MAKE) --no-print-directory layout-top; layout=$$?; \
 	  wait $$slice; tail -1 build/mre_slice/signoff.log; exit $$layout
 	-$(MAKE) --no-print-directory signoff-top
-	-$(MAKE) --no-print-directory eco signoff-eco
 	-@mkdir -p build/checks && $(MAKE) --no-print-directory checks 2>&1 | tee build/checks/checks.log
 	@status=0; \
-	for log in mre_slice/signoff.log mre_top/signoff.log eco/signoff.log; do \
+	for log in mre_slice/signoff.log mre_top/signoff.log; do \
 	  verdict=$$(tail -1 build/$$log 2>/dev/null | grep '^SIGNOFF ' || echo "no verdict, the run did not finish"); \
 	  echo "signoff: $$(dirname $$log) $$verdict"; \
 	  echo "$$verdict" | grep -q '^SIGNOFF PASS' || status=1; \
@@ -338,7 +336,6 @@ endef
 
 # Top level, from its own rules
 -include flow/mre_top/rules.mk
--include flow/eco/rules.mk
 
 # Sign-off of the top's constraints on its synthesized netlist, with the
 # slice's views (CI gives SLICE_VIEW_SOURCE=placed, since it places the

@@ -58,14 +58,14 @@
     "plusargs": [
       "+test=workload",
       "+test=saturation",
-      "+test=backtoback",
+      "+test=backtoback,dropmid",
       "+test=headwait",
-      "+test=unicast",
+      "+test=unicast,dropunicast",
       "+test=twoingress +ram_flip=u_payload0,u_payload1,u_check@24",
-      "+test=table",
+      "+test=table,dropregs",
       "+test=errors",
-      "+test=emptygroup",
-      "+test=storefull",
+      "+test=emptygroup,dropall",
+      "+test=storefull,dropstall",
       "+test=corereset",
       "+test=apbreset"
     ]

@@ -7,7 +7,9 @@ module mre_arbiter (
   input  logic [7:0][7:0] arb_req,
   input  logic [7:0]      arb_credit,
   input  logic [7:0]      hold,
-  output logic [7:0][7:0] grant
+  input  logic [7:0]      drop,
+  output logic [7:0][7:0] grant,
+  output logic [7:0]      discard
 );
 
   localparam int CREDIT_BITS = $clog2(mre_pkg::EGRESS_DEPTH + 1);
@@ -24,6 +26,7 @@ module mre_arbiter (
   // older_q[pair_index(i, j)] is high while ingress i ranks ahead of j.
   logic [7:0][7:0]             request_q;
   logic [7:0][7:0]             grant_q;
+  logic [7:0]                  discard_q;
   logic [27:0]                 older_q;
   logic [2:0]                  pointer_q;
   logic [7:0]                  credit_q;
@@ -63,7 +66,7 @@ module mre_arbiter (
   // Grant the first requester in the shared order
   always_comb begin
     for (int e = 0; e < 8; e++) begin
-      enable[e] = ~hold[e] & (count_q[e] >= CELL_BEATS);
+      enable[e] = ~hold[e] & ((count_q[e] >= CELL_BEATS) | drop[e]);
       for (int i = 0; i < 8; i++) begin
         win[e][i] = enable[e] & request_q[i][e];
         for (int j = 0; j < 8; j++) begin
@@ -84,13 +87,22 @@ module mre_arbiter (
     end
   end
 
+  // Discard register, loaded with the grants
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      discard_q <= '0;
+    end else if (phase == 2'd1) begin
+      discard_q <= drop;
+    end
+  end
+
   // Count free beats of each egress buffer
   always_ff @(posedge clk) begin
     if (reset) begin
       count_q <= {8{CREDIT_START}};
     end else begin
       for (int e = 0; e < 8; e++) begin
-        if (phase == 2'd1 && |win[e]) begin
+        if (phase == 2'd1 && |win[e] && !drop[e]) begin
           count_q[e] <= count_q[e] + CREDIT_BITS'(credit_q[e]) - CELL_BEATS;
         end else begin
           count_q[e] <= count_q[e] + CREDIT_BITS'(credit_q[e]);
@@ -147,6 +159,7 @@ module mre_arbiter (
     end
   end
 
-  assign grant = grant_q;
+  assign grant   = grant_q;
+  assign discard = discard_q;
 
 endmodule

@@ -4,6 +4,7 @@ module mre_crossbar (
   input  logic              clk,
   input  logic              reset,
   input  logic [7:0][7:0]   select,
+  input  logic [7:0]        discard,
   input  logic [7:0][127:0] xbi_beat,
   output logic [7:0][127:0] xbo_beat,
   output logic [7:0]        xbo_valid
@@ -43,13 +44,13 @@ module mre_crossbar (
     out_q <= out_d;
   end
 
-  // Mark the beats of granted copies
+  // Mark the beats of granted copies that are not discarded
   always_ff @(posedge clk) begin
     if (reset) begin
       out_valid_q <= '0;
     end else begin
       for (int e = 0; e < 8; e++) begin
-        out_valid_q[e] <= |select[e];
+        out_valid_q[e] <= |select[e] & ~discard[e];
       end
     end
   end

@@ -16,7 +16,8 @@ module mre_csr_core (
   output logic [1:0]       csr_sel,
   output logic [11:0]      csr_addr,
   output logic [7:0]       csr_wdata,
-  input  logic [7:0][15:0] csr_rdata
+  input  logic [7:0][15:0] csr_rdata,
+  output logic [7:0]       egress_drop
 );
 
   localparam logic [31:0] ID_VALUE = 32'h4D52_4501;
@@ -49,10 +50,12 @@ module mre_csr_core (
   logic [1:0]  csr_sel_q;
   logic [11:0] csr_addr_q;
   logic [7:0]  csr_wdata_q;
+  logic [7:0]  drop_q;
 
   logic        request_sync;
   logic        aligned;
   logic        is_id;
+  logic        is_drop;
   logic        is_inject;
   logic        is_counter;
   logic        is_table_low;
@@ -78,11 +81,12 @@ module mre_csr_core (
   // Decode the captured address
   assign aligned       = (addr_q[1:0] == 2'b00);
   assign is_id         = (addr_q == 16'h0000);
+  assign is_drop       = (addr_q == 16'h0004);
   assign is_inject     = aligned && (addr_q[15:5] == 11'h008);
   assign is_counter    = aligned && (addr_q[15:6] == 10'h008);
   assign is_table_low  = aligned && (addr_q[15:14] == 2'b01);
   assign is_table_high = aligned && (addr_q[15:14] == 2'b10);
-  assign mapped        = is_id | is_inject | is_counter | is_table_low | is_table_high;
+  assign mapped        = is_id | is_drop | is_inject | is_counter | is_table_low | is_table_high;
 
   assign slice        = is_counter ? addr_q[5:3] : addr_q[4:2];
   assign slice_onehot = 8'b1 << slice;
@@ -112,6 +116,8 @@ module mre_csr_core (
     if (!write_q) begin
       if (is_id) begin
         result = ID_VALUE;
+      end else if (is_drop) begin
+        result = {24'd0, drop_q};
       end else if (is_counter) begin
         result = {16'd0, slice_rdata};
       end else if (is_table_low) begin
@@ -215,6 +221,15 @@ module mre_csr_core (
     end
   end
 
+  // Write the drop setting in the cycle that sends the bus operation
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      drop_q <= '0;
+    end else if (state_q == RUN && count_q == 4'd0 && is_drop && write_q) begin
+      drop_q <= wdata_q;
+    end
+  end
+
   assign acknowledge = acknowledge_q;
   assign error       = error_q;
   assign busy        = busy_q;
@@ -225,5 +240,7 @@ module mre_csr_core (
   assign csr_sel   = csr_sel_q;
   assign csr_addr  = csr_addr_q;
   assign csr_wdata = csr_wdata_q;
+
+  assign egress_drop = drop_q;
 
 endmodule

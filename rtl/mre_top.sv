@@ -94,6 +94,8 @@ module mre_top (
   logic [7:0]        arb_credit;
   logic [7:0][7:0]   grant;
   logic [7:0]        hold;
+  logic [7:0]        egress_drop;
+  logic [7:0]        discard;
   logic [7:0][127:0] xbi_beat;
   logic [7:0][127:0] xbo_beat;
   logic [7:0]        xbo_valid;
@@ -154,7 +156,9 @@ module mre_top (
     .arb_req    (arb_req),
     .arb_credit (arb_credit),
     .hold       (hold),
-    .grant      (grant)
+    .drop       (egress_drop),
+    .grant      (grant),
+    .discard    (discard)
   );
 
   // Turn egress-major grants into each slice's won egresses
@@ -171,6 +175,7 @@ module mre_top (
     .clk       (clk),
     .reset     (spine_reset),
     .select    (grant),
+    .discard   (discard),
     .xbi_beat  (xbi_beat),
     .xbo_beat  (xbo_beat),
     .xbo_valid (xbo_valid)
@@ -227,7 +232,8 @@ module mre_top (
     .csr_sel       (csr_sel),
     .csr_addr      (csr_addr),
     .csr_wdata     (csr_wdata),
-    .csr_rdata     (csr_rdata)
+    .csr_rdata     (csr_rdata),
+    .egress_drop   (egress_drop)
   );
 
   // Slice 0

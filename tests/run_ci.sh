@@ -48,18 +48,12 @@ step hold-cells-cases make test-hold-cells
 step slice-hold-budget-cases make test-slice-hold-budget
 step scan-si-proof-cases make test-proof-si
 step drc-windows-cases make test-drc-windows
-step eco-layers-cases make test-eco-layers
 
 # Specification, bench and mutants at both levels
 step signoff-top-function signoff_step build/ci/signoff_top_function \
   signoff/mre_top.toml --only lock,design,bench,coverage,mutants
 step signoff-slice-function signoff_step build/ci/signoff_slice_function \
   signoff/mre_slice.toml --only lock,design,coverage,mutants
-
-# Release 1.4's RTL and bench, patched onto copies of the frozen ones
-step eco-sources make eco-sources
-step signoff-eco-function signoff_step build/ci/signoff_eco_function \
-  signoff/mre_top_eco.toml --only lock,design,bench,coverage,mutants
 
 # Slice flow through placement, equivalence, early sign-off
 step place-slice make place-slice
