@@ -218,9 +218,8 @@ copy in the next slot. A copy already granted is not affected.
 Egress drop
 -----------
 
-``EGRESS_DROP`` is added in release 1.4, as a metal-only change of release
-1.3's top. In earlier releases nothing decodes its address, and an access to
-it ends with ``pslverr``.
+``EGRESS_DROP`` is added in release 1.4. In earlier releases nothing decodes
+its address, and an access to it ends with ``pslverr``.
 
 ``EGRESS_DROP`` is 0 after a core reset, and while it stays 0 the engine
 behaves as the rest of this document describes, cycle for cycle. It is meant
@@ -307,9 +306,13 @@ short reset has ended is served normally. The APB block sees the core's
 reset through a two-stage synchronizer, so an access whose access phase
 starts up to four ``pclk`` cycles after ``rst_n`` is sampled high can still
 end with ``pslverr``; such an access has no effect. A request that the core
-finds raised when it leaves reset is answered with an error and not carried
-out, so even a reset too short for the APB block to see ends the cut access
-with ``pslverr``. An access cut by ``presetn`` is lost. Its write, if the
+finds raised and not yet acknowledged when it leaves reset is answered with
+an error and not carried out, so even a reset too short for the APB block to
+see ends the cut access with ``pslverr``. An access that a core reset meets
+after the core's acknowledge has been carried out, and it ends as it would
+without the reset, with its own ``pslverr`` and ``prdata``, whatever the
+reset's length, because the core keeps its acknowledge and its result until
+the APB block drops the request. An access cut by ``presetn`` is lost. Its write, if the
 core had taken it, still lands: a table write in all eight tables, and an
 ``EGRESS_DROP`` write in the register. A new access after ``presetn``
 waits until the core has finished the cut one.

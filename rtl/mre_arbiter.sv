@@ -46,10 +46,16 @@ module mre_arbiter (
     request_q <= arb_req;
   end
 
-  // Credit return station, without reset so that it takes the slice wires
-  // straight. The counters ignore it while the spine is in reset.
+  // Credit return station. It is cleared while the spine is in reset: in
+  // the first cycle of a core reset the slices' credit registers still show
+  // the beat sent in the cycle before, and a count loaded with the buffer's
+  // depth must not take that credit once the reset has ended.
   always_ff @(posedge clk) begin
-    credit_q <= arb_credit;
+    if (reset) begin
+      credit_q <= '0;
+    end else begin
+      credit_q <= arb_credit;
+    end
   end
 
   // Expand the precedence register

@@ -92,17 +92,19 @@ module mre_csr_apb (
             state_q   <= REQUEST;
           end
         end
+        // The acknowledge goes first: the core keeps it, and the answer,
+        // through a reset that comes after it
         REQUEST: begin
-          if (!running_sync) begin
-            request_q <= 1'b0;
-            pready_q  <= 1'b1;
-            pslverr_q <= 1'b1;
-            state_q   <= IDLE;
-          end else if (acknowledge_sync) begin
+          if (acknowledge_sync) begin
             request_q <= 1'b0;
             pready_q  <= 1'b1;
             pslverr_q <= error;
             prdata_q  <= read_data;
+            state_q   <= IDLE;
+          end else if (!running_sync) begin
+            request_q <= 1'b0;
+            pready_q  <= 1'b1;
+            pslverr_q <= 1'b1;
             state_q   <= IDLE;
           end
         end

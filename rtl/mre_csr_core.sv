@@ -70,7 +70,7 @@ module mre_csr_core (
   logic [31:0] result;
 
   // Synchronize the request. The synchronizer has no reset, so a request
-  // still raised when the core leaves reset is seen at once and refused.
+  // still raised when the core leaves reset is seen at once.
   mre_sync u_request_sync (
     .clk      (clk),
     .reset    (1'b0),
@@ -131,17 +131,15 @@ module mre_csr_core (
   // Take, run and answer requests
   always_ff @(posedge clk) begin
     if (reset) begin
-      state_q       <= START;
-      count_q       <= '0;
-      acknowledge_q <= 1'b0;
-      busy_q        <= 1'b0;
+      state_q <= START;
+      count_q <= '0;
+      busy_q  <= 1'b0;
     end else begin
       case (state_q)
         START: begin
           if (request_sync) begin
-            acknowledge_q <= 1'b1;
-            busy_q        <= 1'b1;
-            state_q       <= ANSWER;
+            busy_q  <= 1'b1;
+            state_q <= ANSWER;
           end else begin
             state_q <= IDLE;
           end
@@ -157,8 +155,7 @@ module mre_csr_core (
           count_q <= count_q + 4'd1;
           if (count_q == RESULT_DELAY) begin
             if (request_sync) begin
-              acknowledge_q <= 1'b1;
-              state_q       <= ANSWER;
+              state_q <= ANSWER;
             end else begin
               busy_q  <= 1'b0;
               state_q <= IDLE;
@@ -167,25 +164,36 @@ module mre_csr_core (
         end
         ANSWER: begin
           if (!request_sync) begin
-            acknowledge_q <= 1'b0;
-            busy_q        <= 1'b0;
-            state_q       <= IDLE;
+            busy_q  <= 1'b0;
+            state_q <= IDLE;
           end
         end
       endcase
     end
   end
 
-  // Hold the answer. A core reset leaves it alone, because the pclk side can
-  // still see the acknowledge of a finished access for two pclk cycles after
-  // the reset has dropped it, and must then read that access's result.
+  // Acknowledge a request once it is answered, and keep the acknowledge
+  // until the request drops, through a core reset too. It rises at the end
+  // of RUN, or in START for a request that the core finds raised when it
+  // leaves reset: one already acknowledged was answered before the reset and
+  // keeps its answer, and one that is not is refused.
   always_ff @(posedge clk) begin
-    if (!reset) begin
-      if (state_q == START) begin
-        error_q <= request_sync;
-        if (!request_sync) begin
-          read_data_q <= '0;
-        end
+    if (!request_sync) begin
+      acknowledge_q <= 1'b0;
+    end else if (!reset && (state_q == START || (state_q == RUN && count_q == RESULT_DELAY))) begin
+      acknowledge_q <= 1'b1;
+    end
+  end
+
+  // Hold the answer. It changes only while the acknowledge is low, so it
+  // stays still from the acknowledge until the pclk side, which takes it once
+  // it sees the acknowledge, has dropped its request. A core reset leaves it
+  // alone. START refuses a request not yet answered with an error.
+  always_ff @(posedge clk) begin
+    if (!reset && !acknowledge_q) begin
+      if (state_q == START && request_sync) begin
+        error_q     <= 1'b1;
+        read_data_q <= '0;
       end else if (state_q == RUN && count_q == RESULT_DELAY) begin
         error_q     <= ~mapped;
         read_data_q <= result;

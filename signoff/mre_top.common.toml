@@ -224,7 +224,7 @@ reason = "the APB command is held while the request is raised and is taken on cl
 [[crossing]]
 scheme = "qualified"
 from = ["u_csr_core.read_data_q", "u_csr_core.error_q"]
-reason = "the result is held while the acknowledge is raised and is taken on pclk once the synchronized acknowledge is seen"
+reason = "the result changes only while the acknowledge is low, the acknowledge stays raised until the request drops, through a core reset too, and pclk takes the result once it sees the synchronized acknowledge"
 
 # APB write data beyond the 8-bit bitmap
 [[allow]]
