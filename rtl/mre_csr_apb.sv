@@ -32,6 +32,7 @@ module mre_csr_apb (
 
   state_t      state_q;
   logic        request_q;
+  logic [1:0]  request_age_q;
   logic [15:0] command_addr_q;
   logic        command_write_q;
   logic [7:0]  command_wdata_q;
@@ -75,6 +76,7 @@ module mre_csr_apb (
     if (apb_reset) begin
       state_q   <= IDLE;
       request_q <= 1'b0;
+      request_age_q <= '0;
       pready_q  <= 1'b0;
       pslverr_q <= 1'b0;
       prdata_q  <= '0;
@@ -89,19 +91,27 @@ module mre_csr_apb (
             pslverr_q <= 1'b1;
           end else if (new_access && !acknowledge_sync && !busy_sync) begin
             request_q <= 1'b1;
+            request_age_q <= '0;
             state_q   <= REQUEST;
           end
         end
-        // The acknowledge goes first: the core keeps it, and the answer,
-        // through a reset that comes after it
+        // Take the acknowledge first, because the core keeps it, and the
+        // answer, through a reset that comes after it. Act on a low running
+        // level only from the third edge after raising the request, when it
+        // was sampled after the raise. An earlier sample can show a reset
+        // that ended before the request reached the core, which then
+        // answers the request.
         REQUEST: begin
+          if (request_age_q != 2'd2) begin
+            request_age_q <= request_age_q + 2'd1;
+          end
           if (acknowledge_sync) begin
             request_q <= 1'b0;
             pready_q  <= 1'b1;
             pslverr_q <= error;
             prdata_q  <= read_data;
             state_q   <= IDLE;
-          end else if (!running_sync) begin
+          end else if (!running_sync && request_age_q == 2'd2) begin
             request_q <= 1'b0;
             pready_q  <= 1'b1;
             pslverr_q <= 1'b1;
