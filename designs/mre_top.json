@@ -59,14 +59,14 @@
       "+test=workload",
       "+test=saturation",
       "+test=backtoback,dropmid",
-      "+test=headwait",
+      "+test=headwait,resetaccess",
       "+test=unicast,dropunicast",
       "+test=twoingress +ram_flip=u_payload0,u_payload1,u_check@24",
       "+test=table,dropregs",
       "+test=errors",
       "+test=emptygroup,dropall",
       "+test=storefull,dropstall",
-      "+test=corereset",
+      "+test=corereset,resetcredit",
       "+test=apbreset"
     ]
   },

@@ -2830,6 +2830,388 @@ module mre_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // resetcredit: a one-cycle core reset on each beat of a copy, and the
+  // egress's count of free beats after it
+
+  localparam int EGRESS_DEPTH = 15;
+  localparam int CREDIT_STEPS = 5;
+
+  int beat_egress = -1;
+  int beat_cycles [$];
+
+  always @(negedge clk)
+    if (beat_egress >= 0 && !finishing && egr_valid[beat_egress] === 1'b1)
+      beat_cycles.push_back(cycle);
+
+  // Queue one cell just after a uc_sof, so that on an idle engine its copy
+  // leaves a fixed number of cycles later
+  task automatic send_in_slot(int port, int egress, output int start);
+    do
+      @(negedge clk);
+    while (uc_sof !== 1'b1);
+    #(quarter_ns);
+    start = cycle;
+    void'(send_cell(port, one_group[egress]));
+  endtask
+
+  // Drive rst_n low in one cycle, so that exactly one rising edge samples it
+  task automatic pulse_core_reset(int low_cycle, output int driven);
+    do
+      @(negedge clk);
+    while (cycle < low_cycle - 1);
+    core_reset_assert();
+    driven = cycle;
+    core_reset_release();
+  endtask
+
+  // The beats seen must follow each other from the cycle that the timing
+  // copy gave, up to the first cycle with core_rst_n low, which may still
+  // carry one
+  function automatic bit copy_placed(int first);
+    int seen;
+    seen = 0;
+    foreach (beat_cycles[k]) begin
+      if (seen == 4 || beat_cycles[k] != first + seen || beat_cycles[k] > core_fall_cycle)
+        return 1'b0;
+      seen++;
+    end
+    return seen == 4 || first + seen >= core_fall_cycle;
+  endfunction
+
+  // Hold the downstream, queue more fanout-1 cells than the egress can
+  // take, then return its credits one at a time. The grants show as the
+  // ingress credits of the cells, and C credits must give exactly
+  // (EGRESS_DEPTH + C) / 4 of them and C beats.
+  task automatic check_free_beats(int port, int egress, string what, output bit good);
+    int granted;
+    int expected;
+    // Queue the cells and let the grants settle
+    ds_drain_pct[egress] = 0;
+    /* verilator unroll_disable */
+    for (int k = 0; k < 12; k++)
+      void'(send_cell(port, one_group[egress], random_range(0, 3)));
+    wait_entered(2000, what);
+    wait_slots(16);
+    good = 1'b1;
+    /* verilator unroll_disable */
+    for (int step = 0; step <= CREDIT_STEPS && good; step++) begin
+      // Return one credit, as if one beat drained
+      if (step > 0) begin
+        ds_fill[egress]--;
+        ds_owed[egress]++;
+        wait_slots(8);
+      end
+      granted = up_pulses[port] - STORE_CELLS;
+      expected = (EGRESS_DEPTH + ds_given[egress]) / 4;
+      if (granted != expected || ds_received[egress] != ds_given[egress]) begin
+        fail($sformatf("%s: egress %0d granted %0d copies and sent %0d beats on %0d credits, expected %0d copies and %0d beats",
+                       what, egress, granted, ds_received[egress], ds_given[egress], expected, ds_given[egress]));
+        good = 1'b0;
+      end
+    end
+    ds_drain_pct[egress] = 100;
+  endtask
+
+  function automatic string beat_name(int position);
+    if (position < 0)
+      return "the cycle before beat 0";
+    if (position > 3)
+      return $sformatf("the %0d%s cycle after beat 3", position - 3, position == 4 ? "st" : position == 5 ? "nd" :
+                       position == 6 ? "rd" : "th");
+    return $sformatf("beat %0d", position);
+  endfunction
+
+  task automatic test_resetcredit();
+    int port;
+    int start;
+    int latency;
+    int first;
+    int driven;
+    bit good;
+    string what;
+    power_on_reset();
+    pick_one_groups();
+
+    /* verilator unroll_disable */
+    for (int egress = 0; egress < PORTS; egress++) begin
+      port = (egress + random_range(1, 7)) % PORTS;
+
+      // Time a copy with no reset
+      beat_egress = egress;
+      beat_cycles.delete();
+      send_in_slot(port, egress, start);
+      wait_delivered(400, $sformatf("egress %0d, timing copy", egress));
+      latency = beat_cycles.size() > 0 ? beat_cycles[0] - start : 0;
+      if (beat_cycles.size() != 4 || beat_cycles[3] != beat_cycles[0] + 3)
+        fail($sformatf("egress %0d: the timing copy did not leave in four consecutive cycles", egress));
+      progress($sformatf("egress %0d: a copy from ingress %0d leaves %0d cycles after its cell is queued", egress,
+                         port, latency));
+
+      // Place the cycle with core_rst_n low from the cycle before beat 0 to
+      // the fourth after beat 3, where rst_n itself is low in beats 0 to 3
+      /* verilator unroll_disable */
+      for (int position = -1; position <= 7; position++) begin
+        what = $sformatf("egress %0d, core_rst_n low in %s", egress, beat_name(position));
+        beat_cycles.delete();
+        send_in_slot(port, egress, start);
+        first = start + latency;
+        pulse_core_reset(first + position - 4, driven);
+        wait_core_up(STORE_CELLS + 4);
+        if (driven != first + position - 4 || !copy_placed(first))
+          fail($sformatf("%s: the copy did not leave from cycle %0d as timed, so the reset missed its cycle", what,
+                         first));
+        check_free_beats(port, egress, what, good);
+        if (good) begin
+          progress($sformatf("%s: %0d copies granted, one per four credits from the first", what,
+                             up_pulses[port] - STORE_CELLS));
+        end else begin
+          // A long reset brings the count back, so the sweep can go on
+          progress($sformatf("%s: long core reset before the next trial", what));
+          core_reset_assert();
+          wait_cycles(20);
+          core_reset_release();
+          wait_core_up(STORE_CELLS + 4);
+        end
+        wait_quiet(4000, what);
+      end
+    end
+    beat_egress = -1;
+  endtask
+
+  // ------------------------------------------------------------------
+  // resetaccess: a short core reset at every clk cycle of a table access
+  //
+  // Every access starts its setup phase 0.05 to 0.5 ns after the rising
+  // clk edge that begins a slot, so the request and the acknowledge meet
+  // the same clk cycles in every trial and the outcomes line up by offset.
+  // At the rated clocks no pclk edge of the access then comes within
+  // 0.05 ns of a rising clk edge.
+
+  localparam real PCLK_NS = 10.0;
+  localparam real PHASE_FROM_NS = 0.05;
+  localparam real PHASE_TO_NS = 0.5;
+  localparam real AFTER_ACK_NS = 30.0;
+  localparam int  ACCESS_LEAD = 3;
+  localparam int  SWEEP_EDGES = 90;
+  localparam int  CORE_ANSWER = 19;
+
+  localparam int SERVED = 0;
+  localparam int REFUSED = 1;
+  localparam int CUT_WRITTEN = 2;
+
+  // Return at a pclk edge whose access, ACCESS_LEAD cycles later, will
+  // start at the slot phase above
+  task automatic wait_access_phase();
+    real slot_start;
+    real phase;
+    do
+      @(negedge clk);
+    while (uc_sof !== 1'b1);
+    slot_start = $realtime - period_ns / 2.0;
+    do begin
+      @(posedge pclk);
+      phase = $realtime + PCLK_NS * ACCESS_LEAD - slot_start;
+      while (phase >= 4.0 * period_ns)
+        phase -= 4.0 * period_ns;
+    end while (phase < PHASE_FROM_NS || phase >= PHASE_TO_NS);
+  endtask
+
+  // Start an access and drive rst_n low for low_cycles from the given clk
+  // edge after the phase choice. The offset counts from the start of the
+  // setup phase, and late is set if core_rst_n was still low when the
+  // setup phase ended.
+  task automatic reset_in_access(logic [15:0] address, bit write, logic [31:0] data, int edges, int low_cycles,
+                                 output bit error, output logic [31:0] read_data, output real offset_ns,
+                                 output bit late);
+    real setup_ns;
+    real fall_ns;
+    real rise_ns;
+    bit cut;
+    wait_access_phase();
+    setup_ns = $realtime + PCLK_NS * ACCESS_LEAD;
+    fork
+      // Run the access
+      begin
+        wait_pclk(ACCESS_LEAD - 1);
+        apb_xfer(address, write, data, read_data, error, cut);
+        apb_idle();
+      end
+      // Pulse rst_n from the chosen edge
+      begin
+        repeat (edges) @(posedge clk);
+        core_reset_assert();
+        fall_ns = $realtime;
+        wait_cycles(low_cycles - 1);
+        core_reset_release();
+        @(posedge core_rst_n);
+        rise_ns = $realtime;
+      end
+    join
+    offset_ns = fall_ns - setup_ns;
+    late = rise_ns > setup_ns + PCLK_NS;
+    wait_core_up(4);
+    wait_pclk(5);
+  endtask
+
+  function automatic string outcome_name(int outcome);
+    if (outcome == SERVED)
+      return "served";
+    if (outcome == REFUSED)
+      return "pslverr, no effect";
+    return "pslverr, written in all eight slices";
+  endfunction
+
+  // Check the read-back of a write met by a reset, and name its outcome
+  function automatic int write_outcome(string what, int group, bit error, bit read_error, logic [63:0] slices,
+                                       logic [7:0] old_value, logic [7:0] new_value);
+    logic [7:0] seen;
+    seen = slices[7:0];
+    if (read_error)
+      fail($sformatf("%s: the read-back ended with pslverr", what));
+    else if (!slices_agree(slices))
+      fail($sformatf("%s: group %0d differs between slices: %h", what, group, slices));
+    else if (!error && seen != new_value)
+      fail($sformatf("%s: no pslverr, but group %0d reads %02h, not the new %02h", what, group, seen, new_value));
+    else if (seen != new_value && seen != old_value)
+      fail($sformatf("%s: group %0d reads %02h, expected %02h or %02h", what, group, seen, old_value, new_value));
+    if (!error)
+      return SERVED;
+    return seen == new_value ? CUT_WRITTEN : REFUSED;
+  endfunction
+
+  // A reset that is over before the setup phase ends cannot cut the
+  // access, which may then be served or refused with no effect. The other
+  // offsets must give one run that ends with pslverr, then served ones.
+  function automatic void check_sweep(int outcome [$], real offsets [$], bit late [$], int low_cycles, string what);
+    int first;
+    int last;
+    int early_written;
+    int early_refused;
+    int gaps;
+    int after_ack;
+    real early_at;
+    real gap_at;
+    real after_at;
+    first = -1;
+    last = -1;
+    early_written = 0;
+    early_refused = 0;
+    after_ack = 0;
+    foreach (outcome[k])
+      if (!late[k]) begin
+        if (outcome[k] == REFUSED)
+          early_refused++;
+        if (outcome[k] == CUT_WRITTEN) begin
+          if (early_written == 0)
+            early_at = offsets[k];
+          early_written++;
+        end
+      end else if (outcome[k] != SERVED) begin
+        if (first < 0)
+          first = k;
+        last = k;
+      end
+    foreach (outcome[k])
+      if (offsets[k] >= AFTER_ACK_NS && outcome[k] != SERVED) begin
+        if (after_ack == 0)
+          after_at = offsets[k];
+        after_ack++;
+      end
+
+    if (early_written > 0)
+      fail($sformatf("%s: %0d offsets whose reset was over before the setup phase ended gave pslverr and carried out the write, the first at %0.2f ns",
+                     what, early_written, early_at));
+    if (after_ack > 0)
+      fail($sformatf("%s: %0d offsets from %0.2f ns on, after the core's acknowledge, ended with pslverr", what,
+                     after_ack, after_at));
+    if (first < 0) begin
+      fail($sformatf("%s: no access was cut", what));
+      return;
+    end
+    gaps = 0;
+    for (int k = first; k <= last; k++)
+      if (outcome[k] == SERVED) begin
+        if (gaps == 0)
+          gap_at = offsets[k];
+        gaps++;
+      end
+    if (gaps > 0)
+      fail($sformatf("%s: %0d offsets inside the cut run were served, the first at %0.2f ns", what, gaps, gap_at));
+    if (first == 0 || last == outcome.size() - 1)
+      fail($sformatf("%s: the sweep does not begin and end with served offsets", what));
+    if (last - first + 1 > CORE_ANSWER + low_cycles)
+      fail($sformatf("%s: the cut run from %0.2f to %0.2f ns has %0d offsets, more than the %0d that the core's answer allows",
+                     what, offsets[first], offsets[last], last - first + 1, CORE_ANSWER + low_cycles));
+    progress($sformatf("%s: %0d offsets refused before the setup phase ended, cut from %0.2f to %0.2f ns (%0d offsets, at most %0d)",
+                       what, early_refused, offsets[first], offsets[last], last - first + 1, CORE_ANSWER + low_cycles));
+  endfunction
+
+  task automatic access_sweep(bit write, int low_cycles, int group);
+    logic [7:0] old_value;
+    logic [7:0] new_value;
+    logic [63:0] slices;
+    logic [31:0] read_data;
+    logic [31:0] draw;
+    bit error;
+    bit read_error;
+    bit late_reset;
+    real offset_ns;
+    int outcome [$];
+    real offsets [$];
+    bit late [$];
+    string kind;
+    string what;
+    if (write)
+      kind = $sformatf("table write, %0d-cycle reset", low_cycles);
+    else
+      kind = $sformatf("table read, %0d-cycle reset", low_cycles);
+    progress($sformatf("%s, %0d offsets", kind, SWEEP_EDGES));
+    /* verilator unroll_disable */
+    for (int edges = 0; edges < SWEEP_EDGES; edges++) begin
+      // Use a new bitmap at every offset, so that no stale result can pass
+      old_value = table_value[group];
+      new_value = 8'(29 * edges + 101 * low_cycles + (write ? 7 : 0));
+      if (new_value == old_value)
+        new_value = ~new_value;
+      if (!write)
+        table_write(group, new_value);
+      draw = random32();
+      reset_in_access(addr_table(group, draw[0]), write, {draw[31:8], new_value}, edges, low_cycles, error,
+                      read_data, offset_ns, late_reset);
+      what = $sformatf("%s at %0.2f ns", kind, offset_ns);
+      offsets.push_back(offset_ns);
+      late.push_back(late_reset);
+
+      if (!write) begin
+        if (!error && read_data !== {4{new_value}})
+          fail($sformatf("%s: read %h without pslverr, expected %h", what, read_data, {4{new_value}}));
+        outcome.push_back(error ? REFUSED : SERVED);
+        progress($sformatf("%s: %s", what, outcome_name(outcome[$])));
+        continue;
+      end
+
+      // Read back all eight slices
+      table_read(group, slices, read_error);
+      outcome.push_back(write_outcome(what, group, error, read_error, slices, old_value, new_value));
+      table_value[group] = slices[7:0];
+      progress($sformatf("%s: %s", what, outcome_name(outcome[$])));
+    end
+    check_sweep(outcome, offsets, late, low_cycles, kind);
+  endtask
+
+  task automatic test_resetaccess();
+    int group;
+    power_on_reset();
+    group = pick_group();
+    table_write(group, 8'h00);
+    access_sweep(1'b1, 1, group);
+    access_sweep(1'b1, 2, group);
+    access_sweep(1'b0, 1, group);
+    access_sweep(1'b0, 2, group);
+    table_check(group);
+  endtask
+
+  // ------------------------------------------------------------------
   // Egress drop: helpers for the drop runs
 
   // Write EGRESS_DROP and move the windows of the bits that change
@@ -3636,6 +4018,8 @@ module mre_tb;
       "dropunicast": test_dropunicast();
       "dropall":     test_dropall();
       "dropregs":    test_dropregs();
+      "resetcredit": test_resetcredit();
+      "resetaccess": test_resetaccess();
       default:       fail($sformatf("no run named %s to follow another run", test_name));
     endcase
     drain(test_name);
@@ -3764,6 +4148,8 @@ module mre_tb;
       "dropunicast": test_dropunicast();
       "dropall":    test_dropall();
       "dropregs":   test_dropregs();
+      "resetcredit": test_resetcredit();
+      "resetaccess": test_resetaccess();
       default:      fail($sformatf("no run named %s", test_name));
     endcase
     if (flip_bits.size() > 0)
