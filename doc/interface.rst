@@ -213,7 +213,9 @@ Unicast hold
 
 ``uc_sof`` is high for one cycle in every slot. ``uc_hold`` is sampled at the
 end of that cycle, and a 1 in bit N keeps egress N from granting any multicast
-copy in the next slot. A copy already granted is not affected.
+copy in the next slot. A copy already granted is not affected. The first
+beat of a copy granted in that slot leaves on ``egrN_beat`` seven cycles
+after the ``uc_sof`` cycle at the earliest.
 
 Egress drop
 -----------
@@ -248,7 +250,9 @@ room, from the next slot on. The engine's count of free beats in that buffer
 is then exact with no action from you: it equals the buffer's free beats as
 shown by the credits returned so far, because the discarded copies took
 neither space nor credit and every credit returned while N was dropped was
-still counted.
+still counted. When the link comes back, its partner must continue from
+its count of credits given. A partner that lost that count is brought back
+in step only by a core reset.
 
 The bounds of `Scheduling`_ hold with dropped egresses counted as never full.
 A head waits at most eight slots while each of its egresses is not held and is
@@ -267,9 +271,9 @@ Resets
      - While asserted
      - After release
    * - ``rst_n`` alone
-     - The core clears its queues, buffers, credit counts and error counters,
-       returns no credit, takes no ingress beat, sends no egress beat, and
-       counts no egress credit. ``EGRESS_DROP`` is cleared. ``core_rst_n``
+     - The core clears its queues, buffers, credit counts, error counters and
+       armed errors, returns no credit, takes no ingress beat, sends no
+       egress beat, and counts no egress credit. ``EGRESS_DROP`` is cleared. ``core_rst_n``
        is low. An APB access ends with ``pslverr``. The APB block keeps its
        state. Group tables and cell store contents survive. The ports stop
        one cycle after ``core_rst_n`` falls, so a last egress beat or
@@ -285,7 +289,7 @@ Resets
        entering reset takes two ``pclk`` edges: an access whose setup phase
        starts in the first cycle after ``presetn`` falls ends with
        ``pslverr`` but can still be carried out. The core keeps switching
-       cells, and ``EGRESS_DROP`` keeps its value
+       cells, and ``EGRESS_DROP`` and armed errors keep their values
      - The APB block leaves reset at the ``pclk`` edge after the one that
        first samples ``presetn`` high. An access whose access phase starts
        at that edge or later is served, so one whose setup phase starts at
@@ -317,15 +321,22 @@ core had taken it, still lands: a table write in all eight tables, and an
 ``EGRESS_DROP`` write in the register. A new access after ``presetn``
 waits until the core has finished the cut one.
 
+``pclk`` can stop between accesses, from power-up too, and the core keeps
+switching. ``clk`` can stop once ``core_rst_n`` is low, and every APB access
+then ends with ``pslverr``, except one that the core acknowledged before its
+reset, which ends with its result as above.
+
 APB
 ---
 
 The APB slave follows AMBA APB with ``pready`` and ``pslverr``. Every access
-is carried out in the ``clk`` domain, so it takes wait states: four ``pclk``
-cycles for a single access, and five when accesses follow back to back.
-Only ``pwdata[7:0]`` is used. An address with ``paddr[1:0]`` not zero ends
-with ``pslverr``. A write to ``ID`` has no effect. ``prdata`` is valid in the cycle in which ``pready`` is
-high, and zero otherwise. An access to an address that no register decodes
+is carried out in the ``clk`` domain. It takes four wait states (six
+``pclk`` cycles with the setup phase), or five when its setup phase directly
+follows the previous access. The first access after ``presetn`` can take one
+more. Only ``pwdata[7:0]`` is used. An address with ``paddr[1:0]`` not zero
+ends with ``pslverr``. A write to ``ID`` has no effect and ends without
+``pslverr``. ``prdata`` is valid in the cycle in which ``pready`` is high,
+and zero otherwise. An access to an address that no register decodes
 ends with ``pslverr`` and has no effect.
 
 Registers are 32 bits wide at word addresses. Bits not listed read as 0.
@@ -374,9 +385,10 @@ G is the 12-bit group ID (0 to 4095). Bit N of a bitmap selects egress N.
 An armed error is injected into the next cell of ingress S that reaches the
 write it targets: the payload target flips bit 0 (and bit 1 if double) of
 beat 0 as stored, and the bitmap target flips bit 0 (and bit 1) of the stored
-bitmap. Arming again before that replaces the earlier setting. Writing 0
-disarms. The counters count cells, not errors: a cell is counted once when it
-is read, whatever its errors and however long it stays at the head.
+bitmap. Arming again before that replaces the earlier setting. A write with
+bit 0 clear disarms. The counters count cells, not errors: a cell is counted
+once when it is read, whatever its errors and however long it stays at the
+head.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
