@@ -13,19 +13,19 @@ mre_slice,synth_cells,11072
 mre_slice,timed_endpoints,20680
 mre_slice,wire_length_um,174625
 mre_top,bench_egress_fill_pct,100
-mre_top,cell_area_um2,2306.99
+mre_top,cell_area_um2,2294.34
 mre_top,core_area_um2,166178
 mre_top,die_area_um2,166240
-mre_top,excepted_endpoints,2807
+mre_top,excepted_endpoints,2813
 mre_top,exceptions,28
-mre_top,hold_slack_ns,0.015429
+mre_top,hold_slack_ns,0.016892
 mre_top,max_delays_ns,11.176
 mre_top,period_ns,1.176
-mre_top,power_mw,162.164
-mre_top,setup_slack_ns,0.153697
-mre_top,synth_cells,9065
-mre_top,timed_endpoints,16988
-mre_top,wire_length_um,404346
+mre_top,power_mw,162.015
+mre_top,setup_slack_ns,0.146448
+mre_top,synth_cells,9062
+mre_top,timed_endpoints,16996
+mre_top,wire_length_um,401437
 mre_top_eco,bench_egress_fill_pct,100
 mre_top_eco,cell_area_um2,2287.79
 mre_top_eco,core_area_um2,166178
