@@ -67,7 +67,7 @@
       "+test=emptygroup,dropall",
       "+test=storefull,dropstall",
       "+test=corereset,resetcredit",
-      "+test=apbreset"
+      "+test=apbreset,clockstop"
     ]
   },
   "spec": "doc/plan.rst",

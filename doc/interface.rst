@@ -304,22 +304,23 @@ credits given, and returns its buffer's credits from the first cycle in which
 
 An APB access is cut by ``rst_n`` when the core is in reset at any time
 between its request reaching the core and the core's acknowledge. A cut
-access ends with ``pslverr``, and a table write that it carried is in all
-eight tables or in none. An access whose request reaches the core after a
-short reset has ended is served normally. The APB block sees the core's
-reset through a two-stage synchronizer, so an access whose access phase
-starts up to four ``pclk`` cycles after ``rst_n`` is sampled high can still
-end with ``pslverr``; such an access has no effect. A request that the core
-finds raised and not yet acknowledged when it leaves reset is answered with
-an error and not carried out, so even a reset too short for the APB block to
-see ends the cut access with ``pslverr``. An access that a core reset meets
-after the core's acknowledge has been carried out, and it ends as it would
-without the reset, with its own ``pslverr`` and ``prdata``, whatever the
-reset's length, because the core keeps its acknowledge and its result until
-the APB block drops the request. An access cut by ``presetn`` is lost. Its write, if the
-core had taken it, still lands: a table write in all eight tables, and an
-``EGRESS_DROP`` write in the register. A new access after ``presetn``
-waits until the core has finished the cut one.
+access ends with ``pslverr`` and zero on ``prdata``, and a table write that
+it carried is in all eight tables or in none. An access whose request
+reaches the core after a short reset has ended is served normally. The APB
+block sees the core's reset through a two-stage synchronizer, so an access
+whose access phase starts up to four ``pclk`` cycles after ``rst_n`` is
+sampled high can still end with ``pslverr``; such an access has no effect. A
+request that the core finds raised and not yet acknowledged when it leaves
+reset is answered with an error and not carried out, so even a reset too
+short for the APB block to see ends the cut access with ``pslverr``. An
+access that a core reset meets after the core's acknowledge has been carried
+out, and it ends as it would without the reset, with its own ``pslverr`` and
+``prdata``, whatever the reset's length, because the core keeps its
+acknowledge and its result until the APB block drops the request. An access
+cut by ``presetn`` is lost. Its write, if the core had taken it, still
+lands: a table write in all eight tables, and an ``EGRESS_DROP`` write in
+the register. A new access after ``presetn`` waits until the core has
+finished the cut one.
 
 ``pclk`` can stop between accesses, from power-up too, and the core keeps
 switching. ``clk`` can stop once ``core_rst_n`` is low, and every APB access

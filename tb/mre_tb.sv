@@ -32,10 +32,17 @@ module mre_tb;
   logic clk = 1'b0;
   logic pclk = 1'b0;
 
+  // clk stops low while clock_stop is set (see clockstop)
+  bit clock_stop = 1'b0;
+
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
     quarter_ns = period_ns / 4.0;
-    forever #(period_ns / 2.0) clk = ~clk;
+    forever begin
+      #(period_ns / 2.0);
+      if (!clock_stop || clk)
+        clk = ~clk;
+    end
   end
 
   // The APB clock starts at an odd offset, so its phase drifts against clk
@@ -3185,6 +3192,8 @@ module mre_tb;
       if (!write) begin
         if (!error && read_data !== {4{new_value}})
           fail($sformatf("%s: read %h without pslverr, expected %h", what, read_data, {4{new_value}}));
+        if (error && read_data !== 32'h0)
+          fail($sformatf("%s: read %h with pslverr, but a cut access returns zero", what, read_data));
         outcome.push_back(error ? REFUSED : SERVED);
         progress($sformatf("%s: %s", what, outcome_name(outcome[$])));
         continue;
@@ -3208,6 +3217,103 @@ module mre_tb;
     access_sweep(1'b1, 2, group);
     access_sweep(1'b0, 1, group);
     access_sweep(1'b0, 2, group);
+    table_check(group);
+  endtask
+
+  // ------------------------------------------------------------------
+  // clockstop: clk stopped once core_rst_n is low, with a table write
+  // waiting for the core, and with one that the core has acknowledged
+
+  localparam real WAITING_NS = 15.0;
+  localparam real ACKNOWLEDGED_NS = 31.0;
+  localparam int  STOP_PCLK = 12;
+
+  // Drive rst_n low at the given time after the setup phase begins, stop
+  // clk once core_rst_n is low, and hold it stopped for STOP_PCLK pclk
+  // cycles, in which an ID read must end with pslverr
+  task automatic stopped_write(int group, logic [7:0] value, real reset_ns, output bit error,
+                               output real answer_ns);
+    real setup_ns;
+    real stop_ns;
+    int stop_cycle;
+    logic [31:0] read_data;
+    logic [31:0] draw;
+    bit id_error;
+    bit cut;
+    draw = random32();
+    wait_access_phase();
+    setup_ns = $realtime + PCLK_NS * ACCESS_LEAD;
+    fork
+      // Run the access
+      begin
+        wait_pclk(ACCESS_LEAD - 1);
+        apb_xfer(addr_table(group, draw[0]), 1'b1, {draw[31:8], value}, read_data, error, cut);
+        answer_ns = $realtime;
+        apb_idle();
+      end
+      // Reset the core, then stop clk
+      begin
+        #(setup_ns + reset_ns - $realtime);
+        core_reset_assert();
+        @(negedge core_rst_n);
+        @(negedge clk);
+        clock_stop = 1'b1;
+        stop_ns = $realtime;
+        stop_cycle = cycle;
+      end
+    join
+    answer_ns -= stop_ns;
+
+    // Read ID while clk is still stopped
+    apb_read(16'h0000, 1, read_data, id_error);
+    wait_pclk(STOP_PCLK);
+    if (cycle != stop_cycle)
+      fail("clockstop: clk did not stay stopped");
+
+    // Restart clk, then release the reset
+    clock_stop = 1'b0;
+    wait_cycles(4);
+    core_reset_release();
+    wait_core_up(4);
+    wait_pclk(5);
+  endtask
+
+  task automatic test_clockstop();
+    int word;
+    int group;
+    logic [7:0] old_value;
+    logic [7:0] new_value;
+    bit error;
+    real answer_ns;
+    power_on_reset();
+
+    // Program a whole table word, so that a cut write can be checked
+    // against its neighbours
+    word = pick_group() & ~15;
+    /* verilator unroll_disable */
+    for (int k = 0; k < 16; k++)
+      table_write(word + k, 8'(random32()));
+    group = word + random_range(0, 15);
+
+    // A write waiting for the core is cut and ends with pslverr
+    old_value = table_value[group];
+    new_value = 8'hA5;
+    progress("reset 15 ns into a table write, then clk stopped");
+    stopped_write(group, new_value, WAITING_NS, error, answer_ns);
+    if (!error)
+      fail("clockstop: a write cut by a reset with clk stopped ended without pslverr");
+    if (answer_ns > 8.0 * PCLK_NS)
+      fail($sformatf("clockstop: the cut write ended %0.1f ns after clk stopped", answer_ns));
+    word_check(group, old_value, new_value, 1'b0);
+
+    // A write that the core acknowledged ends with its result
+    old_value = table_value[group];
+    new_value = 8'h5A;
+    progress("reset 31 ns into a table write, after the acknowledge, then clk stopped");
+    stopped_write(group, new_value, ACKNOWLEDGED_NS, error, answer_ns);
+    if (error)
+      fail("clockstop: a write acknowledged before the reset ended with pslverr");
+    word_check(group, old_value, new_value, 1'b1);
     table_check(group);
   endtask
 
@@ -4020,6 +4126,7 @@ module mre_tb;
       "dropregs":    test_dropregs();
       "resetcredit": test_resetcredit();
       "resetaccess": test_resetaccess();
+      "clockstop":   test_clockstop();
       default:       fail($sformatf("no run named %s to follow another run", test_name));
     endcase
     drain(test_name);
@@ -4150,6 +4257,7 @@ module mre_tb;
       "dropregs":   test_dropregs();
       "resetcredit": test_resetcredit();
       "resetaccess": test_resetaccess();
+      "clockstop":  test_clockstop();
       default:      fail($sformatf("no run named %s", test_name));
     endcase
     if (flip_bits.size() > 0)
