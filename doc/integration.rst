@@ -6,9 +6,10 @@ The engine is delivered as one hard block, ``mre_top``, with its eight
 around it, which views to use and how each was made and checked. Figures
 name the run that made them. Run r11 is release 1.0, run r12 made the
 layouts and the crosstalk figures of release 1.1, run r13 those of release
-1.2, run r14 those of release 1.3 (spare cells) and run r15 release 1.4,
-the egress drop as a metal-only change of release 1.3's top (the table of
-runs).
+1.2, run r14 those of release 1.3 (spare cells), run r15 release 1.4 (the
+egress drop as a metal-only change of release 1.3's top) and run r16
+release 1.5, whose top is laid out again from its RTL with the core reset
+mends (the table of runs).
 
 Making the views
 ----------------
@@ -28,13 +29,6 @@ Making the views
    * - ``make record-slice``, ``make record-top``
      - write a new layout's figures into runs/signoff.csv, to be committed
        ahead of a release run; the top's after the slice's whole run
-   * - ``make eco``
-     - builds release 1.4's top from release 1.3's routed top: the RTL and
-       bench patches of ``eco/`` on copies of the frozen sources, synthesis
-       of the patched RTL, the mapping onto the spares, the metal-only route
-       and the final views in ``build/eco/final/``. ``make signoff`` runs it
-       after the top's whole run and signs it off with
-       ``signoff/mre_top_eco.toml``
    * - ``make handoff``
      - writes ``build/handoff/`` from the last routed databases, with a
        manifest, and reads the top's views back in a small chip-level
@@ -347,19 +341,15 @@ slices' wires under them, which neither level's SPEF holds; coupling to
 chip wires on M9 over the block; glitch propagation through gates and the
 timing windows of aggressors in the glitch screen.
 
-Release 1.4: the egress drop
-----------------------------
+Egress drop and release 1.5
+---------------------------
 
-Release 1.4 adds the ``EGRESS_DROP`` register (the interface specification,
-sections APB and Egress drop). No port changes, and the slices are release
-1.3's. Its top differs from release 1.3's in metal and vias alone: no cell
-was added, removed, moved or resized, and the masks that change are M1 to
-M7 and V1 to V6, thirteen in all (run r15). V0, V7 to V9, M8 and M9 are
-release 1.3's. 175 of the top's 374 spare cells are in use (172 as gates
-and buffers, three tie-high cells), and the top's spare map marks them
-``used``. For the hand-off of release 1.4, give
-``make handoff`` the ECO's final stage:
-``make handoff HANDOFF_TOP_FINAL=build/eco/final``.
+The ``EGRESS_DROP`` register (the interface specification, sections APB and
+Egress drop) came in release 1.4 as a metal-only change of release 1.3's
+top. Release 1.5 holds it in the RTL, together with the core reset mends
+(the interface specification, section Resets), and its top is laid out
+again from that RTL, so every mask of the top changes and all 374 of its
+spare cells are free. No port changes, and the slices are release 1.3's.
 
 The register is cleared by the core reset. Set bit N when egress N's link
 stops returning credit, to keep the other egresses running; copies for

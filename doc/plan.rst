@@ -482,12 +482,13 @@ each stage from placement to the final database, together with the count,
 the cell and the ties of every spare, and the stage fails if one spare is
 lost, resized or connected. It also writes the spare map of the hand-off.
 
-Release 1.4 puts ``EGRESS_DROP`` onto the top's spares as a metal-only
-change (``make eco``, run r15). It uses 175 of the 374 (three of them
-tie-high cells), with all 16 of its flops taken from clusters beside the
-register block and the crossbar, and XOR2x2 cells with one input on their
-tie serving as buffers where no buffer is near. It changes M1 to M7 and the
-vias between them.
+Release 1.4 put ``EGRESS_DROP`` onto the top's spares as a metal-only
+change (run r15). It used 175 of the 374 (three of them tie-high cells),
+with all 16 of its flops taken from clusters beside the register block and
+the crossbar, and XOR2x2 cells with one input on their tie serving as
+buffers where no buffer is near. It changed M1 to M7 and the vias between
+them. Release 1.5 lays the top out again from its RTL, so all 374 spares are
+free again.
 
 Floorplan
 ---------

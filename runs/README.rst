@@ -179,7 +179,24 @@ file.
      - +15.9 (FF)
      - not rerouted globally
      - 0 router markers, 0 wiring faults
-     - 17,029 top, 169 spares used
+     - 17,029 top, 169 spares used; with the mapping of ``14a4561``
+       (``bcb8798``), whole sign-off with ``--release`` PASS, +23.3 ps
+       setup, 172 spares and 3 tie-high cells used
+   * - r16
+     - ``8936051``
+     - both, core reset mends and the top laid out again from the RTL with
+       the egress drop, release 1.5, from an empty build folder
+     - GDS, whole sign-off with ``--release``: slice PASS, top FAIL on
+       ``levels`` alone (a stale slice report), top rerun started; own
+       checks PASS but the summed IR, not run; hand-off
+     - +146.5 (top), +45.8 (slice), +122.6 (flat); +47.5 (flat with
+       coupling)
+     - 0
+     - +16.9 (top, FF), +13.6 (slice, FF), +12.3 (flat, FF), +4.5 (flat
+       with coupling, FF)
+     - none short of tracks
+     - 0 router markers
+     - 17,045 top, 15,395 slice
 
 The WNS, TNS and hold figures are estimates, because the SRAMs are timed
 from their typical-only view derated 10%, and the top's figures also rest on

@@ -8,7 +8,44 @@ built in ASAP7 for 850 MHz at the SS corner: a north-south spine with the
 arbiter, the 8x8 crossbar of 128-bit beats and the APB block, and eight
 copies of one hardened port slice, each with four SRAM macros.
 
-<img src="runs/pictures/r14_top_routed.png" width="220" alt="mre_top routed">
+<img src="runs/pictures/r16_top_routed.png" width="220" alt="mre_top routed">
+
+## Release 1.5
+
+Release 1.5 mends two faults that follow a short core reset (run r16). A
+one-cycle core reset while an egress sent a copy left the spine's count of
+free beats for that egress at zero, and the egress never granted again. The
+spine's credit return station now clears in reset. After a short core reset
+that followed the core's acknowledge of an APB access, the core raised the
+error, and the pclk side took `pslverr` for an access that was carried out.
+The acknowledge and the result now stay still until the request drops,
+through a core reset too. A third fault, which the new sweep found, ended an
+access with `pslverr` although the core served it, and the APB block now
+acts on the core's running level only when it was sampled after the request
+was raised. The interface specification, section Resets, gives the rule.
+Bench runs `resetcredit` and `resetaccess` fail on release 1.4's RTL and
+pass on release 1.5's, and `clockstop` stops `clk` during a core reset.
+
+The egress drop of release 1.4 is now part of the RTL and the bench, and
+the top is laid out again from that RTL, not changed by a metal-only ECO.
+Every mask of the top changes and all 374 of its spares are free. The
+slices are release 1.3's, with the same DEF. The scripts and patches of
+release 1.4's ECO (`eco/`, `flow/eco/`, `scripts/eco_map.py`,
+`scripts/eco_layers.py`, `scripts/eco_windows.py`,
+`signoff/mre_top_eco.toml`, `designs/mre_top_eco.json` and the cases in
+`tests/cases/eco_*`) stay in the tree outside the build and CI. They run at
+commit `18c8373`.
+
+Run r16 built both levels in a new checkout with an empty build folder; the
+layouts and recorded figures are those of commit `8936051`, and later
+commits change the bench and documents alone. The slice's whole run with the
+release bars said SIGNOFF PASS (29 checks). The top's whole run with the
+release bars passed 29 checks and failed `levels`, because the slice's report
+was older than the APB block's mend, which the slice's run reads through the
+top's bench. The slice's run was repeated and passed, and the top's whole
+run was started again. Until that run says SIGNOFF PASS, release 1.5 is not
+signed off. The project's own checks pass on release 1.5's layouts, but for
+the summed IR drop, which needs the top's whole run (see Targets).
 
 ## Release 1.4 and 1.3
 
@@ -41,9 +78,10 @@ ports and clock tree unchanged, and V0, V7 to V9, M8, M9 untouched), `equiv`
 against the patched RTL's synthesis, `rtl` against the patched RTL,
 `electrical` (13 of 13), `slack` (+23.3 ps setup, +15.9 ps hold), `clocks`,
 `bench`, `coverage`, `mutants` and `drc`. The slices are release 1.3's.
-The project's own checks on release 1.4's top do not all pass: flat setup
-misses by 8.7 ps, the coupled timing estimate by up to 245.8 ps, and the
-glitch screen on two nets (see the open items).
+The project's own checks on release 1.4's top did not all pass: flat setup
+missed by 8.7 ps, the coupled timing estimate by up to 245.8 ps, and the
+glitch screen on two nets (r15). Release 1.5's top, laid out from its RTL,
+passes them.
 
 ## Release 1.2
 
@@ -76,8 +114,8 @@ Release 1.1 is commit `e2ac4ff` (run r12), and release 1.0 is commit
 
 ## Targets
 
-Figures are from run r13 (release 1.2) unless named; runs r14 and r15 give
-release 1.3's and 1.4's. Timing, power and IR figures are
+Figures are from run r16 (release 1.5) unless named; run r13 gives release
+1.2's. Timing, power and IR figures are
 estimates, because the SRAMs have a typical-only timing view (derated 10%)
 and an estimated power, and the top is signed off with the slices as their
 timing views.
@@ -87,32 +125,45 @@ timing views.
 | Saturation fill (`bench_egress_fill_pct`) | at least 95% | 100% (bench and model) |
 | Residue latency, R to updated R | at most 4 cycles | 4 on the final netlist (own check) |
 | Copy latency, grant to egress buffer | at most 6 cycles | 3 on the final netlist (own check) |
-| Slice setup at SS / hold at FF | 0 or better | +43.8 ps / +12.4 ps |
-| Top setup at SS / hold at FF | 0 or better | +157.4 ps / +12.6 ps |
-| Flat timing across both levels (own check) | 0 or better | setup +114.5 ps, hold at SS +40.1 ps, hold at FF +12.0 ps, both modes |
-| Flat timing with coupling (own check, the layout tool's estimate) | 0 or better | functional setup +19.8 ps, `scan_out` +197.8 ps; shift setup +3,922 ps; hold at SS +13.3 ps, at FF +1.7 ps |
-| Glitch screen of the static nets (own check) | no net over its length limit | all 1,473 nets pass |
-| SLVT share | at most 25% per level | slice 0.5%, top 2.8% |
-| Static IR drop | 0.75% slice, 2.25% top, 3% summed | slice 0.57% / 0.54% as `u_slice0`, 0.62% / 0.60% at the worst copy (`u_slice5`); top 1.71% / 1.74%; summed 2.32% / 2.33% (VDD / VSS) |
-| Power at TT, workload | none given | 18.95 mW a slice, 161.13 mW in all (release 1.1: 18.94 and 161.32 mW) |
+| Slice setup at SS / hold at FF | 0 or better | +45.8 ps / +13.6 ps |
+| Top setup at SS / hold at FF | 0 or better | +146.5 ps / +16.9 ps |
+| Flat timing across both levels (own check) | 0 or better | setup +122.6 ps, hold at SS +43.6 ps, hold at FF +12.3 ps, both modes |
+| Flat timing with coupling (own check, the layout tool's estimate) | 0 or better | functional setup +47.5 ps; shift setup +3,773 ps; hold at SS +25.1 ps, at FF +4.5 ps |
+| Glitch screen of the static nets (own check) | no net over its length limit | all 1,557 nets pass |
+| SLVT share | at most 25% per level | slice 0.2%, top 2.1% |
+| Static IR drop | 0.75% slice, 2.25% top, 3% summed | slice 0.51% to 0.65% (VDD) and 0.54% to 0.60% (VSS) over the copies read; top 1.87% / 1.74% (first whole run of r16); the sum not yet run on release 1.5 (release 1.3: 2.37% / 2.34%) |
+| Power at TT, workload | none given | 19.03 mW a slice, 162.02 mW in all |
 | Slice outline at 53% | at most 14,771 um2 (111.9 x 132 um, fixed at RTL freeze) | 14,770.8 um2 |
-| DRC and LVS | clean | clean at both levels, the deck on a sample of windows (36 of the slice's 168, 342 of the top's 1,710) |
-| Coverage | 90% of lines and branches | top 97.3% / 99.5%, slice 94.2% / 98.2% |
-| Mutants | 26 of 30 and 14 of 20 | top 29 of 30 and 20 of 20, slice 28 of 30 and 20 of 20 |
-| Slice size | estimate 24,000 cells | 11,072 after synthesis, 15,003 placed (release 1.1: 17,025) |
-| Top size | estimate 16,000 cells | 15,406 placed (release 1.1: 16,917) |
-| Hold buffers and delay cells per slice | half of release 1.1's at most (2,024), a fifth on SI hops (467) | 1,825, 143 on SI hops (release 1.1: 4,049 and 2,336) |
-| Hold buffers and delay cells of the top | fewer than release 1.1 | 834, 21 on SI hops (release 1.1: 1,411 and 583) |
-| Spare cells (release 1.3) | 1.5% to 4% of each level's cells | slice 323 (2.1%), top 374 (2.2%), every control register within 15.2 um (slice) and 45.1 um (top) of a spare of each kind (r14) |
-| ECO of release 1.4 | metal and vias only, M8 and M9 untouched | 172 spares and 3 tie-high cells used; M1 to M7 and V1 to V6 changed, no cell added, removed, moved or resized (r15) |
-| Release 1.4 top setup at SS / hold at FF | 0 or better | +23.3 ps / +15.9 ps (r15) |
+| DRC and LVS | clean | clean at both levels, the deck on a sample of windows (36 of the slice's 168, 342 of the top's 1,710); LVS traces metal and vias to the cells' pins, since the kit has no LVS deck |
+| Coverage | 90% of lines and branches | top 97.4% / 99.5%, slice 94.2% / 98.2% |
+| Mutants | 26 of 30 and 14 of 20 | top 29 of 30 and 20 of 20 (bench of `41db502`), slice 28 of 30 and 20 of 20 |
+| Slice size | estimate 24,000 cells | 11,072 after synthesis, 15,395 placed with its spares (release 1.1: 17,025) |
+| Top size | estimate 16,000 cells | 9,062 after synthesis, 17,045 placed with its spares (release 1.1: 16,917) |
+| Hold buffers and delay cells per slice | half of release 1.1's at most (2,024), a fifth on SI hops (467) | 1,806, 122 on SI hops (release 1.1: 4,049 and 2,336) |
+| Hold buffers and delay cells of the top | fewer than release 1.1 | 1,102, 36 on SI hops (release 1.1: 1,411 and 583) |
+| Spare cells | 1.5% to 4% of each level's cells | slice 323 (2.1%), top 374 (2.2%), all free; every control register within 15.2 um (slice) and 32.7 um (top) of a spare of each kind |
 
 ## What is closed and what is open
 
 The specification, interface, bus plan, integration notes and design review
-are closed, and the RTL has been frozen since commit `da2f6e0`, with the slice
-outline fixed at 111.9 x 132 um (the plan, section Slice outline). The outline
-is a goal of the slice's locked limits, which its whole run met.
+are closed. The RTL was frozen at commit `da2f6e0` for releases 1.0 to 1.3,
+with the slice outline fixed at 111.9 x 132 um (the plan, section Slice
+outline); release 1.5 changes the top's RTL alone. The outline is a goal of
+the slice's locked limits, which its whole run met.
+
+Closed in release 1.5:
+
+- The credit count of an egress after a one-cycle core reset, and the APB
+  answer of an access met by a core reset (r16): the mends, the rule in the
+  interface specification, section Resets, the bench runs `resetcredit` and
+  `resetaccess`, which fail on release 1.4's RTL, and a reading of every
+  register without a reset at both levels for the same hazard.
+- The eight points that the interface specification left open (wait
+  states, the `ID` write, disarming, armed errors in both resets, stopped
+  clocks, the unicast slot at the egress ports and the drop partner's
+  credit count).
+- Release 1.4's misses of the own checks (flat setup, coupled timing and
+  the glitch screen), since the top is laid out from its RTL again.
 
 Closed in release 1.3 and 1.4:
 
@@ -120,14 +171,13 @@ Closed in release 1.3 and 1.4:
   census after every stage (`scripts/spare_count.py`) and the spare map in
   the hand-off. Spare flops are clocked from their nearest leaf once the
   tree is built and are on no scan chain.
-- The egress drop: specification, model, RTL and bench as patches in
-  `eco/`, with the bench's drop runs failing on release 1.3's RTL and
-  passing on the patched RTL, coverage and mutants within their bars, and
-  CI running them.
-- A metal-only ECO flow on the routed top (`make eco`): the mapping onto
-  spares with its own simulation check, the held-wiring route, the layer
-  comparison (`scripts/eco_layers.py`) and a `[frozen]` sign-off
-  configuration.
+- The egress drop: specification, model, RTL and bench, first as patches
+  in `eco/` (release 1.4) and now in `rtl/` and `tb/`, with the bench's drop
+  runs, coverage and mutants within their bars, and CI running them.
+- A metal-only ECO flow on the routed top (release 1.4, run at `18c8373`):
+  the mapping onto spares with its own simulation check, the held-wiring
+  route, the layer comparison (`scripts/eco_layers.py`) and a `[frozen]`
+  sign-off configuration.
 
 Closed in release 1.2:
 
@@ -152,35 +202,19 @@ the spine (r10).
 
 Open and not checked:
 
-- Release 1.4's own checks (run r15): flat timing misses setup at SS by
-  8.7 ps on one path, from egress 6's drop flop through its buffer 95 um
-  away into the arbiter's credit counter; the coupled timing estimate puts
-  that path at -245.8 ps and `u_csr_core.read_data_q[0]` at -27.1 ps; and the
-  glitch screen fails two CSR write nets beside `_05179_`, a base net that
-  the ECO routed again on M5 for 55 um. Sign-off's slack and electrical
-  checks pass. What limits it is the number of free spares beside the
-  register block: no buffer is left within 20 um of the drop flops. Four
-  mappings were laid out on the final base (r15, Timing closure); this is
-  the best, and it stays listed as a missed target.
-- The ECO changes M1 to M7 and V1 to V6 (thirteen masks); nets with wire
-  above M3 change there when a dead end is cut or a branch added. New wire
-  keeps the LEF's spacing but not the router's wide-spacing rule to signal
-  nets at 401 places; the clock nets keep their rule.
-- The top's hold cost grew with the spares: 1,232 hold buffers and delay
-  cells against 834 in release 1.2, because the tree clocks the slices'
-  registers 22 to 31 ps after the top's mean (r14).
-- The slice's inner-edge hold budgets were not derived again. On release
-  1.3's top two of them lie above the earliest arrival (`xbo_beat[53]` by
-  2.4 ps, `arb_gnt[4]` by 2.0 ps) and 43 of 158 keep less than the
-  derivation's 10 ps margin (`make slice-hold-budget-check`, r14). Flat
-  timing meets hold at FF across both levels with +14.0 ps.
+- The top's hold cost grew with the spares: 1,102 hold buffers and delay
+  cells in release 1.5 (1,232 in release 1.3) against 834 in release 1.2,
+  because the tree clocks the slices' registers after the top's mean (r14).
+- The slice's inner-edge hold budgets were not derived again, since the
+  slice is release 1.3's. On release 1.5's top 11 of them lie above the
+  earliest arrival (the worst, `xbo_beat[50]`, by 7 ps) and 77 of 158 keep
+  less than the derivation's 10 ps margin (`make slice-hold-budget-check`,
+  r16). Flat timing meets hold at FF across both levels with +12.3 ps.
 - Deck DRC windows of release 1.3's slice: 29 further seeds (2 to 30)
   passed and, with the whole run's, drew 116 of its 168 windows
   (`r14/release13_slice_drc_windows.txt`); the reports name only the windows
-  drawn, so the other 52 are known by count alone and were not checked. On
-  release 1.4's top one further seed (2) passed; with the release run's, 94
-  drawn windows cross the ECO's changed wiring. The other windows of the
-  top were not checked.
+  drawn, so the other 52 are known by count alone and were not checked.
+  Release 1.5's top was checked on its whole run's sample of windows alone.
 
 - The deck DRC of a sign-off run checks a sample of windows. Release 1.2's
   whole runs drew 36 of the slice's 168 windows and 342 of the top's 1,710.
@@ -253,10 +287,7 @@ the project's sign-off and is not part of this repository.
 | `make hold-report-top`, `make clock-reference` | hold paths per bus of the final top; the clock reference of the port budgets |
 | `make pin-order PIN_ORDER_SOURCE="run rNN, commit X"` | the pin order tables from the routed top |
 | `make drc-review DRC_LEVEL=mre_slice DRC_SEEDS="2 3"` | the deck DRC of a level on further samples of windows; a review, not a sign-off |
-| `make eco`, `make picture-eco` | release 1.4's top from release 1.3's routed top: the patches of `eco/` on copies of the RTL and bench, synthesis, the mapping onto the spares, the metal-only route and the final views, and its picture with the changed nets marked |
-| `make signoff-eco` | the whole sign-off of release 1.4's top (`signoff/mre_top_eco.toml`) |
 | `make slice-hold-budget-check` | the committed inner-edge hold budgets against the routed levels' arrivals |
-| `make test-eco-layers`, `make test-eco-map` | the ECO's layer comparison and mapping on their bad inputs |
 | `make ci` | the tests that CI runs |
 
 A release of a new layout takes three steps: `make signoff` (or the two
