@@ -186,9 +186,9 @@ file.
      - ``8936051``
      - both, core reset mends and the top laid out again from the RTL with
        the egress drop, release 1.5, from an empty build folder
-     - GDS, whole sign-off with ``--release``: slice PASS, top FAIL on
-       ``levels`` alone (a stale slice report), top rerun started; own
-       checks PASS but the summed IR, not run; hand-off
+     - GDS, whole sign-off of both levels with ``--release`` (PASS, the
+       top's after a first run failed ``levels`` on a stale slice report),
+       own checks (PASS), hand-off
      - +146.5 (top), +45.8 (slice), +122.6 (flat); +47.5 (flat with
        coupling)
      - 0

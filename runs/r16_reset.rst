@@ -228,16 +228,26 @@ The slice's run tests the slice through the top's bench, so it reads the
 top's RTL, and its report was older than the APB block's mend. The slice's
 whole run was repeated on the final RTL and bench (``41db502``) and said
 SIGNOFF PASS, 29 checks, with the same figures. The top's whole run was
-then started again; it had not ended when this record was written.
+then repeated on the same layout, with the final bench and ``-j 10``
+(thread count of the checks alone)::
+
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  ir           2 of 2 items passed   (1.87% VDD, 1.74% VSS)
+   PASS  mutants      2 of 2 items passed   (29 of 30, 20 of 20)
+   PASS  drc          3 of 3 items passed   (342 of the die's 1,710 windows)
+   PASS  levels       1 of 1 items passed
+   SIGNOFF PASS mre_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 Own checks on release 1.5's layouts (``make checks`` in parts, with
 ``CHECK_CPUS`` moved to free cores): scan, reset, cell mix, bus plan,
 latency, flat timing, coupled timing, glitch screen, SI proof, pin order and
-Liberty views PASS. The summed IR drop (``make check-ir``) was not run,
-because the top's first report was emptied by its second run before the
-sum was taken; the eight slice copies drop 0.51% to 0.65% (VDD) and 0.54%
-to 0.60% (VSS), and the top 1.87% and 1.74%. ``make handoff HANDOFF_RUN=r16`` wrote the views
-and read them back (PASS).
+Liberty views PASS. The summed IR drop (``make check-ir`` with the top's
+report from ``signoff run --only ir`` on the same layout, since the first
+whole run's report was emptied by the second) PASS: top 1.87% / 1.74%, the
+worst slice copy (``u_slice5``) 0.65% / 0.60%, summed 2.53% / 2.34% against
+3%. ``make handoff HANDOFF_RUN=r16`` wrote the views and read them back
+(PASS).
 
 ``make slice-hold-budget-check`` fails on release 1.5's top: 11 of the
 slice's 158 committed budgets lie above the earliest arrival (the worst,

@@ -38,14 +38,14 @@ commit `18c8373`.
 
 Run r16 built both levels in a new checkout with an empty build folder; the
 layouts and recorded figures are those of commit `8936051`, and later
-commits change the bench and documents alone. The slice's whole run with the
-release bars said SIGNOFF PASS (29 checks). The top's whole run with the
-release bars passed 29 checks and failed `levels`, because the slice's report
-was older than the APB block's mend, which the slice's run reads through the
-top's bench. The slice's run was repeated and passed, and the top's whole
-run was started again. Until that run says SIGNOFF PASS, release 1.5 is not
-signed off. The project's own checks pass on release 1.5's layouts, but for
-the summed IR drop, which needs the top's whole run (see Targets).
+commits change the bench and documents alone. Release 1.5 is commit
+`41db502`. The whole runs with the release bars said SIGNOFF PASS for
+`mre_slice` (29 checks) and for `mre_top` (30 checks), the second on the
+final bench, and the project's own checks pass on the same layouts. Release
+1.5 is signed off. An earlier whole run of the top failed `levels` alone,
+because the slice's report was older than the APB block's mend, which the
+slice's run reads through the top's bench; the slice's run was repeated
+before the top's.
 
 ## Release 1.4 and 1.3
 
@@ -131,7 +131,7 @@ timing views.
 | Flat timing with coupling (own check, the layout tool's estimate) | 0 or better | functional setup +47.5 ps; shift setup +3,773 ps; hold at SS +25.1 ps, at FF +4.5 ps |
 | Glitch screen of the static nets (own check) | no net over its length limit | all 1,557 nets pass |
 | SLVT share | at most 25% per level | slice 0.2%, top 2.1% |
-| Static IR drop | 0.75% slice, 2.25% top, 3% summed | slice 0.51% to 0.65% (VDD) and 0.54% to 0.60% (VSS) over the copies read; top 1.87% / 1.74% (first whole run of r16); the sum not yet run on release 1.5 (release 1.3: 2.37% / 2.34%) |
+| Static IR drop | 0.75% slice, 2.25% top, 3% summed | slice 0.51% to 0.65% (VDD) and 0.54% to 0.60% (VSS) over the eight copies; top 1.87% / 1.74%; summed 2.53% / 2.34% (VDD / VSS, at `u_slice5`) |
 | Power at TT, workload | none given | 19.03 mW a slice, 162.02 mW in all |
 | Slice outline at 53% | at most 14,771 um2 (111.9 x 132 um, fixed at RTL freeze) | 14,770.8 um2 |
 | DRC and LVS | clean | clean at both levels, the deck on a sample of windows (36 of the slice's 168, 342 of the top's 1,710); LVS traces metal and vias to the cells' pins, since the kit has no LVS deck |
@@ -156,8 +156,9 @@ Closed in release 1.5:
 - The credit count of an egress after a one-cycle core reset, and the APB
   answer of an access met by a core reset (r16): the mends, the rule in the
   interface specification, section Resets, the bench runs `resetcredit` and
-  `resetaccess`, which fail on release 1.4's RTL, and a reading of every
-  register without a reset at both levels for the same hazard.
+  `resetaccess`, which fail on release 1.4's RTL, and `clockstop`, and a
+  reading of every register without a reset at both levels for the same
+  hazard.
 - The eight points that the interface specification left open (wait
   states, the `ID` write, disarming, armed errors in both resets, stopped
   clocks, the unicast slot at the egress ports and the drop partner's
