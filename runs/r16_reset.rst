@@ -256,7 +256,10 @@ budgets were not derived again, because that changes the slice. Flat timing
 meets hold at FF across both levels with +12.3 ps.
 
 CI (``.ci/run`` in a fresh clone of ``8936051`` with an empty ``HOME``) said
-15 passed, 0 failed.
+15 passed, 0 failed. CI was not run again on ``41db502``, whose change is
+the bench alone; the checks of CI's top-level function step (``signoff run
+--only lock,design,bench,coverage,mutants``) passed on it in a run of their
+own, and the whole runs above read it.
 
 Not run or not checked
 ----------------------
