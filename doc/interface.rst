@@ -272,12 +272,13 @@ Resets
      - After release
    * - ``rst_n`` alone
      - The core clears its queues, buffers, credit counts, error counters and
-       armed errors, returns no credit, takes no ingress beat, sends no
-       egress beat, and counts no egress credit. ``EGRESS_DROP`` is cleared. ``core_rst_n``
-       is low. An APB access ends with ``pslverr``. The APB block keeps its
-       state. Group tables and cell store contents survive. The ports stop
-       one cycle after ``core_rst_n`` falls, so a last egress beat or
-       ingress credit can still appear in the first cycle in which it is
+       armed errors, returns no credit, takes no ingress beat, sends no egress
+       beat, and counts no egress credit. ``EGRESS_DROP`` is cleared.
+       ``core_rst_n`` is low. An APB access ends with ``pslverr``, except one
+       that the core acknowledged before the reset (below). The APB block
+       keeps its state. Group tables and cell store contents survive. The
+       ports stop one cycle after ``core_rst_n`` falls, so a last egress beat
+       or ingress credit can still appear in the first cycle in which it is
        low; the port logic, which resets with ``core_rst_n``, drops it
      - ``core_rst_n`` rises at the third ``clk`` edge after the one that
        first samples ``rst_n`` high (a two-stage synchronizer, the
